@@ -1,0 +1,348 @@
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import pec_model as pm  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+SAMPLE_RATE_MHZ = 1228.8
+TURN = 65536
+
+
+# TABLES
+def default_width_table():
+    values = [math.floor(1024 * 64 * math.asin(i / 256) / math.pi + 0.5) for i in range(256)]
+    values.append(32768)
+    return [pm.width_entry(values[i], values[i + 1] - values[i]) for i in range(256)]
+
+
+def linear_width_table():
+    return [pm.width_entry(256 * i, 256) for i in range(256)]
+
+
+def zero_inl_table():
+    return [pm.inl_entry(0, 0) for _ in range(64)]
+
+
+def codes(correction):
+    return round(correction * 64)
+
+
+def width_beats(table, rng=None, reserved=False):
+    return [beat_with_reserved(pm.config_beat(pm.TARGET_WIDTH_MAP, i, entry), rng, reserved)
+            for i, entry in enumerate(table)]
+
+
+def inl_beats(converter, table, rng=None, reserved=False):
+    beats = []
+    for i, entry in enumerate(table):
+        address = i
+        data = entry
+        if reserved:
+            address |= rng.randrange(4) << 6
+            data |= rng.randrange(16) << 28
+        beat = pm.config_beat(pm.TARGET_INL_FIRST + converter, address, data)
+        beats.append(beat_with_reserved(beat, rng, reserved))
+    return beats
+
+
+def beat_with_reserved(beat, rng, reserved):
+    if reserved:
+        beat |= rng.randrange(1 << 20) << 40
+    return beat
+
+
+def lane_enable_beat(value, address=pm.REGISTER_LANE_ENABLE):
+    return pm.config_beat(pm.TARGET_REGISTER, address, value)
+
+
+def full_configuration(width_table, inl_tables, lane_enable=0b111):
+    beats = width_beats(width_table)
+    for converter, table in enumerate(inl_tables):
+        beats += inl_beats(converter, table)
+    beats.append(lane_enable_beat(lane_enable))
+    return beats
+
+
+# SIGNALS
+def phase_code(turns):
+    return math.floor(turns * TURN + 0.5) & 0xFFFF
+
+
+def amplitude_code(fraction):
+    return pm.clamp(math.floor(fraction * 65536 + 0.5), 0, 0xFFFF)
+
+
+def tone_step(offset_mhz):
+    return offset_mhz / SAMPLE_RATE_MHZ
+
+
+class Smooth:
+    """Sum of random sinusoids, normalized to -1 .. 1, band-limited to a fraction of the sample rate."""
+
+    def __init__(self, rng, bandwidth, components=6):
+        self.terms = [(rng.uniform(0.2, 1.0), rng.uniform(-bandwidth, bandwidth) * 2 * math.pi,
+                       rng.uniform(0, 2 * math.pi)) for _ in range(components)]
+        self.scale = sum(a for a, _, _ in self.terms)
+
+    def __call__(self, t):
+        return sum(a * math.cos(w * t + p) for a, w, p in self.terms) / self.scale
+
+
+def modulated(rng, count, amplitude_low, amplitude_high, offset_mhz, deviation, bandwidth=0.04):
+    envelope = Smooth(rng, bandwidth)
+    modulation = Smooth(rng, bandwidth)
+    start = rng.random()
+    samples = []
+    for t in range(count):
+        a = amplitude_low + (amplitude_high - amplitude_low) * (envelope(t) + 1) / 2
+        p = start + tone_step(offset_mhz) * t + deviation * modulation(t)
+        samples.append(pm.sample_word(amplitude_code(a), phase_code(p)))
+    return samples
+
+
+def held(amplitude, phase, count):
+    return [pm.sample_word(amplitude, phase)] * count
+
+
+def stepped(amplitudes, phase_start, phase_step):
+    return [pm.sample_word(a, phase_start + i * phase_step) for i, a in enumerate(amplitudes)]
+
+
+def to_beats(samples):
+    if len(samples) % 2:
+        samples = samples + samples[-1:]
+    return [pm.sample_beat(samples[i], samples[i + 1]) for i in range(0, len(samples), 2)]
+
+
+# CASES
+def case_basic():
+    rng = random.Random(101)
+    config = full_configuration(default_width_table(), [zero_inl_table()] * 6)
+    samples = modulated(rng, 2048, 0.30, 0.95, offset_mhz=11.9, deviation=0.35)
+    return config, to_beats(samples)
+
+
+def case_wrap():
+    rng = random.Random(202)
+    config = full_configuration(default_width_table(), [zero_inl_table()] * 6)
+    envelope = Smooth(rng, 0.03)
+
+    phases = []
+    phase = 0.47
+    for _ in range(240):
+        phases.append(phase_code(phase))
+        phase += tone_step(11.9)
+    phase = -0.45
+    for _ in range(160):
+        phases.append(phase_code(phase))
+        phase += tone_step(-30.0)
+    phases += [(i * 0x5000) & 0xFFFF for i in range(64)]
+    phases += [(0x4000 - i * 0x5000) & 0xFFFF for i in range(32)]
+    jump = 0x8000
+    for _ in range(96):
+        phases.append(jump)
+        jump = (jump + rng.choice([rng.randrange(0x10000), 0x7FFF, 0x8001, 0x8000, 0x4001])) & 0xFFFF
+    for step in (0x3FFF, 0x4000, 0x4001, 0x7FFF, 0x8001, -0x4000, -0x7FFF):
+        phases += [(0x6000 + i * step) & 0xFFFF for i in range(12)]
+
+    samples = [pm.sample_word(amplitude_code(0.7 + 0.2 * envelope(t)), p) for t, p in enumerate(phases)]
+    return config, to_beats(samples)
+
+
+def case_extreme():
+    rng = random.Random(303)
+    config = full_configuration(default_width_table(), [zero_inl_table()] * 6)
+    mid = 0x8000
+    samples = []
+
+    for phase in (0x0000, 0x7FFF, 0x8000, 0x8001, 0x2AAB, 0xD555):
+        samples += stepped([mid, 0xF000, 0xFFFF, 0xFFFF, 0xF000, mid], phase, 0)
+        samples += stepped([mid, 0x0800, 0x0000, 0x0000, 0x0800, mid], phase, 0)
+
+    for amplitude in (0xFFFF, 0x0000, mid, 0x0100, 0xFF00):
+        for phase in (0x7FFF, 0x8000, 0x8001, 0x0000, 0xFFFF, 0x0001):
+            samples += held(amplitude, phase, 8)
+
+    samples += stepped([0x0000, 0xFFFF] * 8, 0, 0)
+    samples += stepped([0xFFFF, 0x0000] * 8, 0x8000, 0)
+    samples += stepped([0xFFFF] * 16, 0x7FFF, 0x0002)
+    samples += stepped([0xFFFF] * 16, 0x8001, 0xFFFE)
+    samples += stepped([0xFFFF, 0xFFFF, 0x0000, 0x0000] * 4, 0x8000, 0x8000)
+    samples += stepped([rng.choice([0, 0xFFFF]) for _ in range(32)], 0x8000, 0x7FFF)
+    samples += held(0xFFFF, 0x8000, 4)
+    return config, to_beats(samples)
+
+
+def inl_test_tables(rng):
+    """Tables with opposing small corrections near the nominal center and extremes elsewhere.
+
+    Rise converters take +3 codes at fine 496..511 and -512 codes (slope -32) at fine 512..527,
+    fall converters take -3 codes at fine 512..527 and +512 (slope +32) at fine 464..511,
+    so pulses of maximum width clamp at position 0 and 3071 on every lane.
+    """
+    tables = []
+    for converter in range(6):
+        rise = converter % 2 == 0
+        table = [pm.inl_entry(rng.randint(-512, 512), rng.randint(-256, 256)) for _ in range(64)]
+        for index in (0, 1, 62, 63):
+            sign = rng.choice((-1, 1))
+            table[index] = pm.inl_entry(sign * rng.randint(6 * 64, 40 * 64), sign * rng.randint(0, 2047))
+        if rise:
+            table[16] = pm.inl_entry(codes(-3), 0)
+            table[31] = pm.inl_entry(codes(3), 0)
+            table[32] = pm.inl_entry(-32768, -2048)
+        else:
+            table[16] = pm.inl_entry(codes(2), 0)
+            for index in (29, 30, 31):
+                table[index] = pm.inl_entry(32767, 2047)
+            table[32] = pm.inl_entry(codes(-3), 0)
+        tables.append(table)
+    return tables
+
+
+def case_inl():
+    rng = random.Random(404)
+    config = full_configuration(linear_width_table(), inl_test_tables(rng))
+    samples = []
+
+    samples += held(0x0100, 0x0000, 12)
+    samples += held(0x0000, 0x4000, 12)
+    samples += held(0x0000, 0x0000, 8)
+    samples += held(65000, 0x7FFF, 12)
+    samples += [pm.sample_word(63500 + 128 * i, 0x7FFF) for i in range(16)]
+    samples += held(65000, 0x8000, 12)
+    samples += [pm.sample_word(63500 + 128 * i, 0x8000) for i in range(16)]
+    samples += held(0xFFFF, 0x7FFF, 8)
+    samples += held(0xFFFF, 0x8000, 8)
+    samples += [pm.sample_word(0xF000 + 64 * i, (i * 0x0400) & 0xFFFF) for i in range(64)]
+    samples += [pm.sample_word(rng.randrange(0x400), rng.randrange(0x10000)) for _ in range(32)]
+    samples += modulated(rng, 160, 0.0, 1.0, offset_mhz=-7.3, deviation=0.5, bandwidth=0.05)
+    return config, to_beats(samples)
+
+
+def random_width_table(rng):
+    return [rng.getrandbits(32) for _ in range(256)]
+
+
+def random_inl_table(rng):
+    return [rng.getrandbits(28) for _ in range(64)]
+
+
+def case_tables():
+    rng = random.Random(505)
+    config = []
+
+    first_width = random_width_table(rng)
+    first_inl = [random_inl_table(rng) for _ in range(6)]
+    config += width_beats(first_width, rng, reserved=True)
+    for converter in range(6):
+        config += inl_beats(converter, first_inl[converter], rng, reserved=True)
+
+    # second write over every entry, in another order
+    second_width = random_width_table(rng)
+    second_inl = [random_inl_table(rng) for _ in range(6)]
+    rewrite = width_beats(second_width, rng, reserved=True)
+    for converter in reversed(range(6)):
+        rewrite += inl_beats(converter, second_inl[converter], rng, reserved=True)
+    rng.shuffle(rewrite)
+    config += rewrite
+
+    # beats that must have no effect
+    for _ in range(48):
+        target = rng.randrange(8, 16)
+        config.append(pm.config_beat(target, rng.randrange(256), rng.getrandbits(32)))
+    config.append(lane_enable_beat(0b000, address=0x01))
+    config.append(lane_enable_beat(0b000, address=0x80))
+
+    # some entries rewritten a third time
+    for index in rng.sample(range(256), 40):
+        config.append(pm.config_beat(pm.TARGET_WIDTH_MAP, index, rng.getrandbits(32)))
+    for _ in range(60):
+        converter = rng.randrange(6)
+        address = rng.randrange(256)
+        config.append(pm.config_beat(pm.TARGET_INL_FIRST + converter, address, rng.getrandbits(32)))
+    config.append(lane_enable_beat(0xFFFFFFFF))
+
+    samples = [pm.sample_word(rng.randrange(0x10000), rng.randrange(0x10000)) for _ in range(64)]
+    samples += modulated(rng, 240, 0.0, 1.0, offset_mhz=23.0, deviation=0.4, bandwidth=0.05)
+    return config, to_beats(samples)
+
+
+def case_lanes():
+    rng = random.Random(606)
+    inl = [[pm.inl_entry(rng.randint(-256, 256), rng.randint(-128, 128)) for _ in range(64)]
+           for _ in range(6)]
+    width = width_beats(default_width_table())
+
+    config = [lane_enable_beat(0b000)]
+    config += width[:128]
+    config.append(lane_enable_beat(0b010))
+    config += width[128:]
+    for converter in range(3):
+        config += inl_beats(converter, inl[converter])
+    config.append(lane_enable_beat(0b101))
+    for converter in range(3, 6):
+        config += inl_beats(converter, inl[converter])
+    config.append(lane_enable_beat(0b111, address=0x02))
+    config.append(pm.config_beat(0x8, 0x00, 0b111))
+
+    samples = modulated(rng, 300, 0.30, 0.95, offset_mhz=-30.0, deviation=0.3)
+    return config, to_beats(samples)
+
+
+CASES = {
+    "basic": case_basic,
+    "wrap": case_wrap,
+    "extreme": case_extreme,
+    "inl": case_inl,
+    "tables": case_tables,
+    "lanes": case_lanes,
+}
+
+
+# FILES
+def write_hex(path, comment, words, digits):
+    lines = [f"// {comment}", f"{len(words):0{digits}x}"]
+    lines += [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(name, config, beats):
+    origin = "generated by model/gen_cases.py"
+    write_hex(CASES_DIR / f"{name}_cfg.hex", f"{name}: configuration beats, {origin}", config, 16)
+    write_hex(CASES_DIR / f"{name}_smp.hex", f"{name}: sample beats, {origin}", beats, 16)
+
+    for iterations in (1, 2, 3):
+        words = pm.edge_words(config, beats, iterations)
+        suffix = "" if iterations == 2 else f"_iter{iterations}"
+        comment = f"{name}: edge words at ITERATIONS = {iterations}, {origin}"
+        write_hex(CASES_DIR / f"{name}_exp{suffix}.hex", comment, words, 19)
+        if iterations == 2:
+            summary = summarize(words)
+    return summary
+
+
+def summarize(words):
+    suppressed = [0, 0, 0]
+    for word in words:
+        bits, _ = pm.split_word(word)
+        for k in range(3):
+            suppressed[k] += (bits >> k) & 1
+    return suppressed
+
+
+def main():
+    CASES_DIR.mkdir(parents=True, exist_ok=True)
+    for name, build in CASES.items():
+        config, beats = build()
+        suppressed = write_case(name, config, beats)
+        print(f"{name:8s} {len(config):5d} configuration beats {len(beats):5d} sample beats "
+              f"{2 * len(beats):5d} intervals, suppressed per lane {suppressed}")
+
+
+if __name__ == "__main__":
+    main()
