@@ -1,0 +1,206 @@
+==================
+pec design review
+==================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: ordinary operation, limits and mode changes, and
+the budgets. Each finding below has its failing case, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+
+Tests are named as they are run: ``+test=NAME`` is a run of the testbench
+``tb/pec_tb.sv``, the model self-test is ``model/test_model.py``, the
+four-state reset check is the short reset simulation in ``scripts/``, and
+sign-off checks are given by their names. The status column is filled in from
+the runs. None of the covering tests has run yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - R1
+     - With tx_on low the gate enables reset to 0, so the gates close during
+       reset. The output word and the lane valid bits miss their synchronous
+       reset, the outputs stay unknown, and stale valid bits send garbage
+       pulses at the next tx_on.
+     - high
+     - Enable registers reset to 1 and the synchronized core reset is ORed
+       into every enable. The synchronizers also synchronize assertion, and
+       the minimum reset length covers the enable register, the gate and two
+       reset edges.
+     - the four-state reset check, ``+test=reset_core``,
+       ``+test=reset_both``
+     - not run
+   * - R2
+     - The amplitude parabola overshoots at a clipped peak (66,559 at mu =
+       1/2 for 0xF000, 0xFFFF, 0xFFFF, 0xF000) and undershoots at a null, and
+       the width-map index wraps.
+     - high
+     - Amplitude carries a sign and a guard bit and saturates to 0 to 0xFFFF
+       before the index.
+     - ``+test=extreme``, model self-test
+     - not run
+   * - R3
+     - Phase crossing +/- pi inside the window (+175, +178.5, -178, -174.5
+       degrees) interpolates to +0.25 degrees instead of -179.75, so lane 1's
+       pulse lands half a carrier period early.
+     - high
+     - Wrapped phase differences and a wrapping phase sum. The second review
+       (C1) narrowed this to adjacent differences.
+     - ``+test=wrap``, model self-test
+     - not run
+   * - R4
+     - Without TREADY every TVALID beat is a transfer, so beats offered
+       during a core-only reset or just after rst_dfe_n releases are taken
+       and lost.
+     - medium
+     - s_axis_tready added as a clk_dfe register, low while either domain
+       is in reset. Its output delay is 650 ps.
+     - ``+test=reset_core``, ``+test=reset_dfe``, ``+test=reset_both``,
+       sign-off ``sdc``
+     - not run
+   * - R5
+     - An INL correction of +6 at fine 1020 wraps to fine 2, and opposing
+       corrections at zero width put the fall before the rise.
+     - medium
+     - The correction is added to the whole 12-bit position with carry,
+       borrow and saturation. Suppression was later moved to the uncorrected
+       positions (C2).
+     - ``+test=inl``
+     - not run
+   * - R6
+     - Lane 2 at phase 0x8000 gives mu = 1.0, which a fractional mu wraps to
+       0, two slots early.
+     - low
+     - mu carries an integer bit. A center of 1.0 is slot next, fine 0
+       (0x800).
+     - ``+test=extreme``, model self-test
+     - not run
+   * - R7
+     - The kit's fakeram7_256x32 model ORs a write into the old word, so a
+       rewrite reads back the OR and a first write leaves X bits.
+     - medium
+     - Plain models of both SRAMs behind the wrappers, with pins checked
+       against the kit's LEF and Liberty.
+     - ``+test=config``, sign-off ``macros``
+     - not run
+   * - R8
+     - The odd sample of a beat leaves one cycle after the even one, so the
+       worst latency is 31, not 30.
+     - low
+     - The latency table states 30 and 31. Three cycles are spare against
+       34.
+     - ``+test=workload`` (latency figure, even and odd)
+     - not run
+   * - R9
+     - Centered on 35.7 um bands, the 42 um width-map SRAMs of lanes 0 and 2
+       reach 3.2 um past the core edges.
+     - medium
+     - Lane 0's and lane 2's stand flush with the north and south core
+       edges, and lane 1's is offset east. Lane regions are shaped around
+       them.
+     - ``scripts/check_floorplan.py``, sign-off ``macros``
+     - not run
+   * - R10
+     - With the input region at 250 ps and the output region at 310 ps the
+       skew meets 80 ps, but the tx_on register is 59 ps from the mean
+       arrival, beyond what sign-off allows at port registers (5% of the
+       period or 30 ps).
+     - medium
+     - Port registers and chain ends are kept within 30 ps of their clock's
+       mean arrival at every corner.
+     - sign-off ``clocks`` in both modes, the trunk report at SS and FF
+     - not run
+   * - R11
+     - Eight multiplies lie in series at ITERATIONS = 2, so a third stage on
+       each gives 38 cycles against 34.
+     - low
+     - Two stages per multiply are fixed. A multiply that misses is narrowed
+       or restructured.
+     - sign-off ``slack`` at SS, ``+test=workload`` (latency figure), run
+       records in ``runs/``
+     - not run
+   * - R12
+     - The locked ceiling of 100,000 cells with sign-off's factor of 1.5
+       lets a netlist three times the planned size pass.
+     - high
+     - No change. The ceiling guards against runaway synthesis settings. The
+       size of about 50,000 is held by the cell count of every synthesis and
+       by the choice of ITERATIONS.
+     - sign-off ``size``, cell counts in the run table in ``runs/``
+     - not run
+
+
+Second review
+=============
+
+A second review of the revised plan worked six more cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 18 10
+
+   * - ID
+     - Case
+     - Outcome in this design
+     - Covered by
+     - Status
+   * - C1
+     - Phase differences taken against x[n] alias once phase moves more than
+       90 degrees per sample. Samples 0x0000, 0x5000, 0xA000, 0xF000 give
+       c2 = -0x8000 instead of 0, and an advance of 0x4800 instead of 0x2800
+       at mu = 1/2.
+     - Fixed in the specification. Only adjacent differences are wrapped.
+       C1, C2 and the inner Horner sum keep full width, and only the final
+       phase wraps.
+     - ``+test=wrap``, model self-test
+     - not run
+   * - C2
+     - Suppression compared INL-corrected codes. A valid narrow pulse (ideal
+       510 and 514 with corrections of +3 and -3) vanished, and an empty one
+       (512 and 512 with -3 and +2) was sent.
+     - Fixed. Suppression is decided from the uncorrected rise and fall and
+       pipelined alongside the correction.
+     - ``+test=inl``
+     - not run
+   * - C3
+     - A configuration beat just after tx_on fell was accepted and silently
+       dropped, and the ports gave no definition of transmit off.
+     - Settled in the interface. An exact write window in core cycles
+       relative to tx_on at the port. Outside it a beat is discarded without
+       effect.
+     - ``+test=transmit``
+     - not run
+   * - C4
+     - TREADY fell one clk_dfe edge too late, so a beat was accepted while
+       the logic behind it was in reset.
+     - Fixed. Each synchronized reset request clears TREADY first. The
+       functional core reset follows three core cycles later and the dfe
+       reset one clk_dfe cycle later, and the minimum reset length includes
+       this delay.
+     - ``+test=reset_core``, ``+test=reset_dfe``, ``+test=reset_both``
+     - not run
+   * - C5
+     - Validity of the four-sample window was undefined at burst ends and
+       gaps.
+     - Fixed. Interval n is valid only when samples n-1 to n+2 are all valid
+       and consecutive, and is suppressed otherwise. The history advances
+       every core cycle, so latency stays fixed.
+     - ``+test=transmit``, the vectors (first and last intervals of every
+       burst suppressed)
+     - not run
+   * - C6
+     - The 2-bit slot code had no defined values.
+     - Settled. 0 previous, 1 own, 2 next, 3 never produced, as a natural
+       12-bit position saturating at 0x000 and 0xBFF. To be agreed with the
+       converter array (see *pec integration notes*).
+     - ``+test=extreme``, ``+test=inl`` (own-slot codes), model self-test
+     - not run

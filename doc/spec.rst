@@ -1,0 +1,840 @@
+=================
+pec specification
+=================
+
+``pec`` is the RF-PWM edge calculator of one transmit chain of a 5G small cell.
+Every core cycle it takes one polar sample (16-bit amplitude, 16-bit phase) and
+produces three edge pairs, one pulse per carrier period, for a sustained
+3686.4 Mpulse/s at clk_core = 1228.8 MHz. The carrier runs at three times the
+sample rate, and lane k (k = 0, 1, 2) owns carrier slot k of every sample
+interval.
+
+The block is one flat level in ASAP7, signed off at SS, 0.63 V, 100 C with
+clk_core at 813.8 ps, clk_dfe at 1627.6 ps and scan_clk at 10 ns. At about
+50,000 cells a flat run fits the machine, flat timing needs no abstracts, and
+the regional clock plan is easier to balance in one database.
+
+The ports, the formats of every word at them and the behaviour that a
+testbench checks are given in *pec interface*. This document gives the
+arithmetic, the pipeline, the clocks and resets, and the physical plan.
+
+
+Units and data flow
+===================
+
+Data flows from the stream port on the west edge to the edge word on the east
+edge, and the floorplan follows the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Unit
+     - Module
+     - Region
+     - Function
+   * - Stream receive
+     - ``pec_stream_rx``
+     - input (clk_dfe)
+     - Registers every accepted beat and separates configuration beats
+       (TUSER = 1) from sample beats.
+   * - Unpack
+     - ``pec_unpack``
+     - input
+     - Turns one two-sample beat per clk_dfe cycle into one sample per
+       clk_core cycle and keeps the sample history with a valid bit per entry.
+   * - Farrow coefficients
+     - ``pec_farrow_coef``
+     - input
+     - Forms the phase and amplitude coefficients once per sample interval,
+       shared by the three lanes.
+   * - Configuration
+     - ``pec_config``
+     - input
+     - Decodes configuration beats into register and table writes while
+       transmit is off.
+   * - Transmit control
+     - ``pec_tx_control``
+     - input
+     - Transmit state, drain counter and the four regional gate enables.
+   * - Lane (x3)
+     - ``pec_lane``
+     - lane k
+     - ``pec_phase_step`` x ITERATIONS, amplitude evaluation,
+       ``pec_width_map``, ``pec_edge_compose`` and two ``pec_inl_correct``.
+   * - Output
+     - ``pec_output``
+     - output
+     - The 75-bit edge word register at the east edge.
+
+Every cell that is not plain logic sits behind a wrapper: ``pec_sram_256x32``,
+``pec_sram_64x28``, ``pec_clock_gate``, ``pec_clock_mux`` and
+``pec_reset_sync``.
+
+ITERATIONS is the size parameter (default 2, legal 1 to 3). It is chosen after
+the first synthesis to bring the cell count nearest 50,000. Throughput does not
+depend on it.
+
+
+Arithmetic
+==========
+
+All values are integers and every right shift is arithmetic (floor). Phase and
+amplitude of interval n are interpolated from the window x[n-1], x[n], x[n+1],
+x[n+2], and the pulse centers lie in the interval from sample n (mu = 0) to
+sample n+1 (mu = 1).
+
+Farrow coefficients
+-------------------
+
+We use the parabolic Farrow structure with alpha = 1/2, whose coefficients are
+c0 = x[n], c1 = C1/2 and c2 = C2/2. They are formed from adjacent differences
+only. For phase each difference is wrapped to 16 bits, so a phase that moves by
+more than 90 degrees per sample, or crosses +/- pi inside the window, is
+interpolated correctly. C1, C2 and the inner Horner sum are kept at full
+width, and only the final phase wraps.
+
+::
+
+   phase:      e0 = wrap16s(p[n]   - p[n-1])     (low 16 bits read as signed)
+               e1 = wrap16s(p[n+1] - p[n])
+               e2 = wrap16s(p[n+2] - p[n+1])
+   amplitude:  e0 = A[n]   - A[n-1]              (17-bit signed, no wrap)
+               e1 = A[n+1] - A[n]
+               e2 = A[n+2] - A[n+1]
+
+   C2   = e2 - e0                                (18-bit signed)
+   C1   = 2*e1 - C2                              (19-bit signed)
+   base = x[n]
+
+Horner evaluation
+-----------------
+
+A parabola is evaluated at mu in U1.16 (0 to 65536, where 65536 is 1.0). The
+factor 1/2 of c1 and c2 is folded into the second shift.
+
+::
+
+   u = ((C2 * mu) >>> 16) + C1                   (20-bit signed)
+   v = (u * mu) >>> 17
+   y = base + v
+
+   phase:      phi = y mod 2^16, phi_s = phi read as signed 16-bit
+   amplitude:  Aint = clamp(y, 0, 65535)
+
+The amplitude saturation matters at clipped peaks and nulls. The window
+0xF000, 0xFFFF, 0xFFFF, 0xF000 gives y = 66,559 at mu = 1/2, which would
+otherwise wrap to width-map segment 3.
+
+Center move
+-----------
+
+Each lane starts at its nominal center mu0[k] = (k + 1/2)/3 and moves the
+center by the carrier phase. The step is repeated ITERATIONS times, each step
+evaluating phase again at the moved center, and amplitude is evaluated once at
+the final center.
+
+::
+
+   mu0      = {10923, 32768, 54613}[k]
+   mu_0     = mu0
+   phi_s_i  = phase evaluated at mu_(i-1), read as signed    (i = 1 .. ITERATIONS)
+   mu_i     = mu0 + ((-phi_s_i * 21846) >>> 16)              (-phi_s_i is 17-bit signed)
+   A        = amplitude evaluated at mu_ITERATIONS
+
+21846/65536 stands for 1/3, because a full phase turn moves the pulse by one
+carrier period, a third of the sample interval. mu stays in 0 to 65536. Lane 2
+at phase 0x8000 reaches 65536 (1.0), which is why mu carries an integer bit.
+
+Width map
+---------
+
+The width is duty = arcsin(A)/pi, read from a 256-segment value-and-slope
+table and interpolated on the low byte. W is in 1/64 fine code (U10.6).
+
+::
+
+   idx = A[15:8], f = A[7:0]
+   {S, V} = width_table[idx]                     (S signed, V unsigned)
+   W = clamp(V + ((S * f) >>> 8), 0, 65535)
+
+Each lane reads its own copy of the table, and a configuration write goes to
+all three copies in the same cycle. This is the replicated-read scheme of the
+multi-ported memories reference (LVT and XOR approaches), section on 1W/nR
+replicated BRAMs.
+
+Edge compose
+------------
+
+Positions are 12-bit numbers P = slot*1024 + fine, where a carrier period is
+1024 fine codes and slot 0, 1, 2 are the previous, own and next carrier slot of
+the lane. The center is formed in 1/64 code.
+
+::
+
+   Pc64  = 3*mu + 65536*(1 - k)                  (k = 2 gives 3*mu - 65536, never negative)
+   rise  = (2*Pc64 - W + 64) >>> 7
+   fall  = (2*Pc64 + W + 64) >>> 7
+   empty = (fall <= rise)
+
+The center lies in 1024 to 2048 codes for every lane and W/128 is below 512, so
+rise and fall lie in 512 to 2560 before correction.
+
+INL correction
+--------------
+
+Each of the six converters has a 64-segment piecewise-linear INL table. Lane k
+feeds converter 2k with its rising edge and converter 2k+1 with its falling
+edge. The correction is added to the whole 12-bit position, so it carries into
+or borrows from the slot bits and saturates at the ends of the slot range.
+
+::
+
+   fine   = e[9:0], idx = fine[9:4], g = fine[3:0]
+   {Si, Vi} = inl_table[converter][idx]          (both signed)
+   corr64 = Vi + ((Si * g) >>> 4)
+   corr   = (corr64 + 32) >>> 6                  (round half up, whole codes)
+   corrected = clamp(e + corr, 0, 3071)
+
+Suppression
+-----------
+
+A lane's pulse of interval n is suppressed when the interval is not valid, when
+the lane is disabled, or when it is empty before correction.
+
+::
+
+   suppress[k] = ~interval_valid | ~LANE_ENABLE[k] | empty
+
+The empty flag is taken from the uncorrected rise and fall and is pipelined
+alongside the correction. The two converters of a lane have different INL
+tables, so corrected codes are not on a common scale and may cross. Crossed
+corrected codes of a valid pulse are sent as they are. A suppressed lane sends
+both codes as 0.
+
+
+Fixed-point formats
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Amplitude sample A
+     - U16
+     - 0xFFFF is about full scale.
+   * - Phase sample p
+     - U16 modular
+     - 0x10000 is 2 pi. Read as signed p_s where a signed value is needed.
+   * - Phase differences e0, e1, e2
+     - S16
+     - Wrapped.
+   * - Amplitude differences e0, e1, e2
+     - S17
+     - Not wrapped.
+   * - C2, C1
+     - S18, S19
+     - Full width for phase too.
+   * - mu
+     - U1.16
+     - 0 to 65536.
+   * - u
+     - S20
+     - Inner Horner sum.
+   * - phi
+     - U16 modular
+     - phi_s for the center move.
+   * - A at the final center
+     - U16
+     - Saturated from y.
+   * - Width-map value V, slope S
+     - U10.6, S9.6
+     - Fine codes. S is the increment across the whole segment.
+   * - Width W
+     - U10.6
+     - Saturated to 0 to 65535.
+   * - Center Pc64
+     - U12.6
+     - 1/64 fine code from the start of slot 0.
+   * - rise, fall, corrected codes
+     - U12
+     - {slot[1:0], fine[9:0]}, 0 to 3071.
+   * - INL value Vi, slope Si
+     - S9.6, S5.6
+     - Fine codes. Si is the increment across the whole segment.
+   * - corr
+     - integer
+     - Whole fine codes, rounded half up.
+
+Accuracy
+--------
+
+The model's accuracy study (``model/accuracy.py``) measures the error of each
+stage against an ideal evaluation of the same signal. Its figures are entered
+below once the study has run. Until then the table is a placeholder and holds
+no result.
+
+.. list-table:: Accuracy (placeholder, figures from the accuracy study)
+   :header-rows: 1
+   :widths: 40 14 16 16 14
+
+   * - Quantity
+     - Unit
+     - Maximum error
+     - RMS error
+     - Signal
+   * - Phase at the final center
+     - 2^-16 turn
+     -
+     -
+     -
+   * - Pulse center, ITERATIONS = 1
+     - fine code
+     -
+     -
+     -
+   * - Pulse center, ITERATIONS = 2
+     - fine code
+     -
+     -
+     -
+   * - Pulse center, ITERATIONS = 3
+     - fine code
+     -
+     -
+     -
+   * - Amplitude at the final center
+     - LSB of A
+     -
+     -
+     -
+   * - Pulse width from the width map
+     - fine code
+     -
+     -
+     -
+   * - Rising and falling edge before correction
+     - fine code
+     -
+     -
+     -
+   * - INL correction against the table's curve
+     - fine code
+     -
+     -
+     -
+
+
+Pipeline and latency
+====================
+
+Every multiply is split over two register stages (one operand is split into a
+high and a low part, both partial products are registered, and they are added
+in the next stage). Every SRAM read is registered before it feeds a multiply.
+A multiply that misses timing in two stages is narrowed or restructured, never
+given a third stage, because eight multiplies lie in series at ITERATIONS = 2.
+
+Edges are counted in core cycles from c0, the clk_dfe edge (which is also a
+clk_core edge) at which TVALID and TREADY are sampled high. The DFE launches
+the beat at c-2.
+
+.. list-table:: Stages at ITERATIONS = 2
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Edge
+     - Region
+     - Registered
+   * - c-2
+     - DFE
+     - Beat launched at the port.
+   * - c0
+     - input
+     - Stream register on clk_dfe (data, TUSER, beat valid) and the clk_dfe
+       phase toggle.
+   * - c1
+     - input
+     - History head takes sample 0 of the beat straight from the clk_dfe
+       register. The half is found by comparing the clk_dfe toggle with its
+       core-sampled copy. Configuration decode register.
+   * - c2
+     - input
+     - History head takes sample 1.
+   * - c3
+     - input
+     - x[n+2] of an even interval n is at the head (look-ahead).
+   * - c4
+     - input
+     - Phase and amplitude coefficients, interval valid.
+   * - c5 to c9
+     - lane
+     - Phase step 1: C2*mu partial products, u, u*mu partial products,
+       phi = base + v, center move to mu_1.
+   * - c10 to c14
+     - lane
+     - Phase step 2, the same five stages.
+   * - c15 to c18
+     - lane
+     - Amplitude evaluation in four stages. The saturated A registered at c18
+       drives the width-map address.
+   * - c19
+     - lane
+     - Width-map SRAM samples its address.
+   * - c20
+     - lane
+     - Read data registered.
+   * - c21
+     - lane
+     - S*f partial products.
+   * - c22
+     - lane
+     - W.
+   * - c23
+     - lane
+     - Edge compose: rise, fall, empty.
+   * - c24
+     - lane
+     - INL SRAMs sample their addresses.
+   * - c25
+     - lane
+     - Read data registered.
+   * - c26
+     - lane
+     - Si*g partial products.
+   * - c27
+     - lane
+     - Corrected rise and fall, suppress.
+   * - c28
+     - output
+     - Edge word register.
+
+With I iterations the phase steps occupy c5 to c(4+5I), and every later stage
+moves by 5(I-2). The edge word of an even interval is then loaded at
+c(18+5I).
+
+Latency is counted from the clk_dfe edge at which the DFE launches the beat
+that carries sample n to the clk_core edge that loads the edge word of interval
+n. An odd interval needs its x[n+2] from the second half of the next beat, one
+core cycle after the even interval's, so it leaves one cycle later.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Edges
+     - Core cycles
+   * - Stream register and unpack
+     - c-2 to c1
+     - 3
+   * - Look-ahead of the four-sample window
+     - c1 to c3
+     - 2
+   * - Coefficients
+     - c4
+     - 1
+   * - Phase step, per iteration
+     - c5 to c9
+     - 5
+   * - Amplitude evaluation
+     - c15 to c18
+     - 4
+   * - Width map (address, read, interpolation)
+     - c19 to c22
+     - 4
+   * - Edge compose
+     - c23
+     - 1
+   * - INL correction (address, read, interpolation)
+     - c24 to c27
+     - 4
+   * - Output register
+     - c28
+     - 1
+   * - Total, even sample
+     -
+     - 20 + 5I = 30
+   * - Total, odd sample
+     -
+     - 21 + 5I = 31
+
+The specification's limit is 34 core cycles at two iterations, so three cycles
+are spare. One iteration gives 25 and 26 cycles. Three iterations give 35 and
+36, which exceeds 34, so ITERATIONS = 3 would need the alignment of the
+observation path to change.
+
+
+Transmit states and gate enables
+================================
+
+The transmit state (OFF, ON, DRAIN) follows tx_on, which is registered at the
+port (tx_on_q). OFF and DRAIN go to ON when tx_on_q is 1. ON goes to DRAIN when
+tx_on_q is 0, and DRAIN goes to OFF after DRAIN_CYCLES = 24 + 5*ITERATIONS core
+cycles (34 at ITERATIONS = 2). A sample enters the history as valid only while
+the state is ON. The last valid entry reaches the edge word 15 + 5*ITERATIONS
+cycles after it enters the history head, so DRAIN outlasts the pipeline by nine
+cycles and the words written at the end of DRAIN are suppressed. The behaviour
+at the ports is given in *pec interface*, section Transmit behaviour.
+
+The four regional gate enables are registered in the input region beside the
+trunk root.
+
+::
+
+   en_lane[k] = reset | ((state != OFF) & LANE_ENABLE[k]) | table_write_pending[k]
+   en_out     = reset | (state != OFF)
+
+Every enable register resets to 1, and the synchronized core reset is also
+ORed into each enable at the gate input, so all regions are clocked through a
+reset. A disabled lane keeps its gate closed in transmit and its pulses
+suppressed. A width-map write opens all three lane gates, and an INL write
+opens the gate of the lane that owns the converter. The write itself is
+registered one core cycle after the enable opens the gate, so the SRAM
+samples it at the next gated edge. The test enable of every gate is scan_en,
+which holds the gates open in scan shift.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - clk_core
+     - 813.8 ps
+     - clock generator
+     - Datapath, configuration, control, output.
+   * - clk_dfe
+     - 1627.6 ps
+     - same generator, edge-aligned with clk_core at the ports
+     - Stream receive registers and TREADY.
+   * - scan_clk
+     - 10 ns
+     - test controller, asynchronous to both
+     - Replaces clk_core and clk_dfe in test through the root muxes.
+
+clk_dfe and clk_core are synchronous 1:2, and paths between them are timed
+both ways with no exception. Beat data launched by a clk_dfe register is
+captured at the next clk_core edge, half a clk_dfe period later. The core
+reset requests reach the TREADY register through timed paths in the same way.
+
+Two modes are signed off. In ``func`` test_mode and scan_en are 0. In
+``shift`` test_mode and scan_en are 1 and only scan_clk runs. Setup
+uncertainty is 3% of each period (24.4 ps on clk_core) and hold uncertainty is
+8 ps.
+
+Clock trunk
+-----------
+
+clk_core enters at the middle of the west edge, and ``pec_clock_mux``
+(``u_clock_mux_core``) selects scan_clk when test_mode is 1. The trunk carries
+the ungated clock to five taps: the gates of lane 0, lane 1, lane 2 and the
+output at the clock entry of each region, and the ungated branch of the input
+region, which has a matching delay cell in place of a gate. Below the taps the
+tree builder makes one subtree per region.
+
+.. list-table:: Clock budget at every corner
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Item
+     - Budget
+     - Derivation
+   * - clk_core port to each gate clock pin
+     - 130 ps
+     - specification's trunk limit
+   * - Spread of the five taps
+     - 20 ps
+     - specification's limit
+   * - Insertion to any flop or SRAM clock pin
+     - 350 ps
+     - specification's limit
+   * - Subtree below a tap
+     - 220 ps
+     - 350 - 130
+   * - clk_core skew across all regions
+     - 80 ps
+     - specification's limit, SRAM clock pins included
+   * - Spread left for the subtrees
+     - 60 ps
+     - 80 - 20
+   * - Port registers and chain ends from the mean arrival
+     - 30 ps
+     - sign-off allows 5% of the period (40.7 ps) or 30 ps
+   * - clk_dfe against clk_core at the unpack registers
+     - 40 ps
+     - specification's limit
+
+The port registers are the tx_on register, the stream registers, the edge
+word register and the first and last flop of each scan chain. clk_dfe has its
+own root mux (``u_clock_mux_dfe``) beside clk_core's and a small tree to the
+stream registers. Its root carries deliberate delay so that its insertion
+matches clk_core's at the unpack registers. At least 85% of all flops sit
+behind a regional gate.
+
+Enable budget
+-------------
+
+An enable register is clocked on the ungated branch with about 280 ps of
+insertion, and its gate samples the enable at a tap with about 120 ps, one
+period later. At SS the path therefore has
+
+  813.8 - (280 - 120) - 24.4 = 629 ps, less the ICG setup.
+
+We budget roughly 550 ps for the clock-to-output of the enable register and
+the wire to the farthest gate, which is about 140 um from the root. The enable
+registers stay beside the root and the trunk stays short to keep this margin.
+
+
+Resets
+======
+
+Each domain has its own asynchronous active-low reset (rst_core_n, rst_dfe_n).
+``pec_reset_sync`` synchronizes both assertion and release with two flops in
+its own domain. In test_mode it is bypassed and the port drives the reset
+directly, so that the reset is controllable in test.
+
+* Core: core_request is the synchronizer output. The functional core reset is
+  core_request delayed by three more core flops and is used synchronously by
+  every reset flop on clk_core.
+* DFE: dfe_request is the synchronizer output. The functional dfe reset is
+  dfe_request delayed by one clk_dfe flop.
+* TREADY is a clk_dfe register that resets to 0.
+
+  ::
+
+     s_axis_tready <= ~(dfe_request | dfe_reset | core_request | core_delay[1..3] | core_reset)
+
+  It falls at the first clk_dfe edge after any request, before either
+  functional reset acts, and rises only after every reset has been released.
+  A beat accepted at the edge where TREADY falls is still captured by c1 and
+  c2 before the core reset acts.
+
+Only control state is reset: valid bits, the transmit state, the drain
+counter, LANE_ENABLE, the gate enables (to 1), TREADY, the stream valid bit
+and the output word (codes 0, suppress 111). Datapath registers and SRAM
+contents are not reset. Every output bit is still defined in every cycle,
+because a suppressed lane's codes are cleared. Both clocks must run during a
+reset.
+
+Minimum reset length
+--------------------
+
+We take the minimum length as the time from the port's assertion to the last
+clocked reset edge that the reset needs, so a reset has completed in every
+region before its release enters the synchronizer. The assertion is
+asynchronous and can just miss a sampling edge, which costs up to one cycle
+before edge 1. In the core we do not count on the reset ORed at the gate
+input.
+
+.. list-table:: Core reset, in clk_core edges after the assertion
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - Synchronizer. core_request is high after edge 2.
+   * - 3, 4, 5
+     - Three delay flops. TREADY falls at edge 3 or 4, whichever is a
+       clk_dfe edge. The functional core reset is high after edge 5.
+   * - 6
+     - The enable registers load 1. First reset edge in the input region.
+   * - 7
+     - The gates pass the clock. First reset edge in the gated regions.
+   * - 8
+     - Second reset edge in the gated regions.
+
+Edge 8 comes at most 8 core cycles after the assertion.
+
+.. list-table:: DFE reset, in clk_dfe edges after the assertion
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - Synchronizer. dfe_request is high after edge 2.
+   * - 3
+     - TREADY loads 0. The delay flop raises the functional dfe reset.
+   * - 4
+     - The functional dfe reset clears the beat valid bit and the phase toggle.
+
+The clk_dfe domain has no gate and its reset flops load constants, so edge 4
+completes it, at most 4 clk_dfe cycles after the assertion.
+
+The minimum length of each reset is therefore 4 clk_dfe cycles (8 core cycles,
+6.51 ns). The two resets may overlap in any way.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 8 10 18
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Region
+     - Written by
+   * - ``g_lane[k].u_lane.u_width_map.u_table.u_macro``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 3
+     - lane k
+     - one beat writes all three
+   * - ``g_lane[k].u_lane.u_inl_rise.u_table.u_macro``,
+       ``g_lane[k].u_lane.u_inl_fall.u_table.u_macro``
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - 6
+     - lane k
+     - one beat writes one converter's table
+
+Both macros are single-port with ce held at 1. When a write is presented the
+lane switches the address input from its read address to the write address.
+Reads and writes cannot meet on a port, because tables are written only while
+transmit is off.
+
+The kit has no simulation model for fakeram7_64x28, and its fakeram7_256x32
+model ORs each write into the old word. We use plain models of our own for
+both (``rtl/models``), in which a write replaces the word and a read returns
+the stored word. Their pin names are checked against the kit's LEF and
+Liberty.
+
+The SRAM Liberty is typical-only. SRAM timing therefore carries a 10% derate,
+and every figure that rests on it (SRAM setup, hold and clock-to-output, and
+the slack of the paths through them) is an estimate. The fakeram inputs need
+about 50 ps of hold at every corner, which costs hold buffers on the 342 SRAM
+inputs (3 x 42 plus 6 x 36).
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 0.36 um2
+     - 9,000
+     - 3,240
+   * - Other cells at about 0.1 um2
+     - 41,000
+     - 4,100
+   * - fakeram7_256x32
+     - 3
+     - 1,053
+   * - fakeram7_64x28
+     - 6
+     - 527
+   * - Total
+     -
+     - 8,920
+
+At the starting utilization of 56% this gives a core of 15,930 um2. With the
+specification's aspect ratio of 1.4:1, long side east-west, the core is about
+150 x 107 um. The outline is recomputed from the first synthesis and fixed at
+RTL freeze.
+
+Regions
+-------
+
+Regions follow the data flow from west to east.
+
+* The input region is a strip along the west edge, with the clock roots and
+  the enable registers at its middle.
+* The lanes are horizontal bands of 35.7 um (107/3): lane 0 north, lane 1 in
+  the middle, lane 2 south. Placement regions hold each lane in its band, with
+  channels left open for tree and repair buffers.
+* The output region is a strip along the east edge and holds only the edge
+  word register and its buffers.
+
+A 256x32 SRAM is 42 um tall, taller than a band, and all its pins are on one
+edge on M4. Near mid-die lane 0's stands flush with the north core edge (y = 65
+to 107 um) and lane 2's flush with the south edge (y = 0 to 42 um), each
+reaching 6.3 um into lane 1's band. Lane 1's is centered on its band and offset
+east of the other two so that none overlap. The lane regions are shaped around
+them, and lane signals cross them on M5 to M7, which the SRAM obstructions
+leave free.
+
+The six 64x28 SRAMs stand two per band near the east end of each lane, a few
+microns in from the output strip, with a routing channel on every side so that
+the 75-bit bus reaches the east edge. Macros are placed by a script that finds
+them by instance name, on the manufacturing grid and with halos.
+
+Pins
+----
+
+Pins are on M4 and face the logic they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Order
+     - Count
+   * - West
+     - Clocks in the middle, then the stream, the control ports and the scan
+       ports.
+     - 107
+   * - East
+     - edge_code and edge_suppress in lane order, lane 0 at the north.
+     - 75
+
+The west edge carries 3 clocks, 2 resets, test_mode, scan_en, 32 scan pins,
+67 stream pins and tx_on, which is about one pin per micron of edge.
+
+Power grid
+----------
+
+* M1 and M2 rails along the rows.
+* Straps on M5 and M6 over the core, and across the SRAM pins, which are on
+  M4.
+* The main mesh on M8 and M9, with the block's supply pins on M9.
+* Signals stay on M1 to M7.
+
+The static IR drop is limited to 3% per rail (18.9 mV at the SS supply of
+0.63 V). The analysis adds 4 mW per 256x32 and 1.5 mW per 64x28 to the logic's
+power from the workload run, so the SRAMs add 21 mW (12 mW and 9 mW). The 3%
+is the block's share, and the chip's own drop down to the M9 pins adds to it.
+
+
+Test
+====
+
+Every functional flop becomes a scan flop after the floorplan, about 9,000 in
+all. Sixteen chains are stitched by location after global placement. The
+clk_dfe chain holds only the stream registers (about 70 flops), so the other
+fifteen hold about 600 flops each and a full load takes about 6 us at 10 ns.
+
+* The clk_dfe registers form a chain of their own, so that no chain crosses
+  between the two trees.
+* No chain ends on a reset synchronizer flop.
+* test_mode bypasses the reset synchronizers, so both resets come from the
+  ports in test.
+* scan_en is the test enable of every regional gate, so the gates are open in
+  shift.
+* test_mode selects scan_clk at both root muxes.
+
+A scan shift simulation runs through every chain, and the four-state reset
+check simulates a reset from unknown state and requires every control output
+to be known after it.
