@@ -1,0 +1,44 @@
+set out [lindex $argv 0]
+file mkdir $out
+
+# LIBRARIES
+
+foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
+    read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# REGISTERS
+
+# Registers keep the RTL's names and polarity, and constant or equal ones are not merged, so that the sign-off
+# comparison with the RTL can pair every flop.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# The regional clock gates stay as the RTL places them, also where an enable could be proved constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# The test_mode bypass of each reset synchronizer stays a gate of its own, ahead of the logic that reads the
+# reset, so that the raw reset port enters the functional logic at one gate and not in every reader.
+set_dont_touch [get_nets {u_reset_sync_core.reset u_reset_sync_dfe.reset}]
+
+# SYNTHESIS
+
+set_thread_count $::env(SYNTH_THREADS)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+report_results
+report_cell_usage
+report_design_area
+
+write_netlist $out/pec.v
+write_register_record $out/registers.tsv

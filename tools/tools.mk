@@ -1,0 +1,43 @@
+# SYNTHESIS (gatesyn)
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Worst-case corner, three threshold flavours. Every file is in ps and fF, and the macros come last because the
+# first file read sets the units.
+SYNTH_VTS := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_64x28,$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the flow or the RTL, never inferred.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*
+
+SYNTH_EFFORT ?= medium
+SYNTH_THREADS ?= 8
+SYNTH_SETTINGS = effort $(SYNTH_EFFORT); vts $(SYNTH_VTS); dont_use $(SYNTH_DONT_USE); parameters $(SYNTH_PARAMETERS)
+
+SYNTH_RUN = SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' \
+  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+  gatesyn tools/synth.tcl
+
+# LAYOUT (laypnr under ORFS)
+
+OPENROAD_EXE := $(shell command -v laypnr)
+
+# SIMULATION (poppy)
+
+ASAP7_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*_RVT_*.v)
+SIM_RUN = poppy sim --timescale $(BENCH_TIMESCALE) $(addprefix -I,$(BENCH_INCLUDES)) \
+  $(addprefix -v ,$(ASAP7_CELL_MODELS)) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+
+# EQUIVALENCE (eqcheck)
+
+EQCHECK_THREADS ?= 4
+EQCHECK_RUN = EQCHECK_LIBS='$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)' EQCHECK_SOURCES='$(RTL_FILES)' \
+  EQCHECK_PARAMETERS='$(SYNTH_PARAMETERS)' EQCHECK_THREADS='$(EQCHECK_THREADS)' \
+  tools/eqcheck/run.sh
