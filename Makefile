@@ -141,7 +141,7 @@ $(STAGE_DIR)/gds.done: $(STAGE_DIR)/gds.sha256
 
 # CHECKS
 
-.PHONY: bench eqcheck early check signoff
+.PHONY: bench equivalence early check signoff
 
 bench:
 	mkdir -p build/bench
@@ -152,8 +152,8 @@ bench:
 	  echo "$$run: BENCH PASS"; \
 	done
 
-eqcheck: $(SYNTH_DIR)/pec.v
-	$(EQCHECK_RUN) $(SYNTH_DIR)/pec.v build/eqcheck$(if $(ITERATIONS),_it$(ITERATIONS)) $(SYNTH_DIR)/stages
+equivalence: $(SYNTH_DIR)/pec.v
+	$(EQCHECK_RUN) $(SYNTH_DIR)/pec.v build/equivalence$(if $(ITERATIONS),_it$(ITERATIONS)) $(SYNTH_DIR)/stages
 
 EARLY_INPUT ?= $(SYNTH_DIR)/pec.v
 early: $(EARLY_INPUT)
