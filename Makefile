@@ -165,3 +165,7 @@ check:
 
 signoff: $(STAGE_DIR)/gds.done
 	signoff run signoff/pec.toml
+
+# HAND-OFF VIEWS
+
+include scripts/views.mk
