@@ -26,13 +26,16 @@ gatesyn ref --top pec "${lib_flags[@]}" "${parameters[@]}" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQCHECK_SOURCES
 
 # The scan outputs are tied low in the RTL and driven by the chains in a stitched netlist, so both sides lose
-# them. In the netlist each becomes an internal wire.
+# them. In the netlist each becomes an internal wire. The port can stand anywhere in the module's port list,
+# last included, as in a netlist written by the layout flow, so the list is edited as a whole.
 cp "$netlist" "$work/in/netlist.v"
 for port in "${removed_ports[@]}"; do
-    sed -E -i -e "0,/\);/ s/\b$port, *//" -e "s/^( *)output (\[[0-9]+:[0-9]+\] )?$port;/\1wire \2$port;/" \
+    perl -0 -i -pe "s/(\bmodule\s+pec\s*\([^;]*?)(?:\b$port\s*,\s*|\s*,\s*$port\s*(?=\)))/\$1/" \
         "$work/in/netlist.v"
-    if grep -Eq "^ *output .*\b$port\b" "$work/in/netlist.v"; then
-        echo "run.sh: $port is still an output of $netlist" >&2
+    sed -E -i "s/^( *)output (\[[0-9]+:[0-9]+\] )?$port;/\1wire \2$port;/" "$work/in/netlist.v"
+    if grep -Eq "^ *output .*\b$port\b" "$work/in/netlist.v" \
+        || perl -0 -ne "exit !/\bmodule\s+pec\s*\([^;]*\b$port\b/" "$work/in/netlist.v"; then
+        echo "run.sh: $port is still a port of $netlist" >&2
         exit 1
     fi
 done
