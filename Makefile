@@ -169,3 +169,7 @@ signoff: $(STAGE_DIR)/gds.done
 # HAND-OFF VIEWS
 
 include scripts/views.mk
+
+# CONTINUOUS INTEGRATION
+
+include scripts/ci.mk
