@@ -173,3 +173,7 @@ include scripts/views.mk
 # CONTINUOUS INTEGRATION
 
 include scripts/ci.mk
+
+# LAYOUT REPORTS
+
+include flow/layout.mk

@@ -13,6 +13,7 @@ export NUM_CORES = 8
 export SYNTH_NETLIST_FILES ?= $(PEC_ROOT)/build/synth/pec.v
 export SDC_FILE ?= $(PEC_ROOT)/constraints/pec_func.sdc
 export PEC_FUNC_SDC := $(SDC_FILE)
+export PEC_SHIFT_SDC := $(PEC_ROOT)/constraints/pec_shift.sdc
 
 # scan_en stays free in the flow, so that shift paths between neighbouring
 # flops are timed at clk_core and get hold repair. Sign-off holds it at 0.
@@ -57,13 +58,18 @@ export PRE_DETAIL_PLACE_TCL = $(PEC_FLOW)/region_members.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# Timing repair runs in the post-tree hook, once the tree's latencies are set.
-export PRE_CTS_TCL = $(PEC_FLOW)/release_regions.tcl
+# The trunk to the five taps is built by script before the tree builder, which
+# then makes one subtree below each tap. The regions are balanced and timing
+# is repaired in the post-tree hook, once the tree's latencies are set.
+export PRE_CTS_TCL = $(PEC_FLOW)/clock_trunk.tcl
+export CTS_ARGS = -clk_nets {clock_input clock_lane0 clock_lane1 clock_lane2 clock_output clock_dfe} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PEC_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PEC_FLOW)/global_route_hold.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -71,11 +71,44 @@ proc pec_snap { value grid origin } {
   return [expr { $origin + round(double($value - $origin) / $grid) * $grid }]
 }
 
+# The router reaches the SRAM pins only where they lie on M4 tracks, so each
+# table is moved up or down by less than a track pitch until they do, in the
+# direction that keeps it inside the core.
 proc pec_place_table { inst x y orientation } {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  place_macro -macro_name [$inst getName] \
-    -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
-    -orientation $orientation -exact
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin - track_pitch
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      set pin $iterm
+      break
+    }
+  }
+  set height [[$inst getMaster] getHeight]
+  foreach attempt {first second} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+      -orientation $orientation -exact
+    set box [$pin getBBox]
+    set offset [expr { (([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch }]
+    if { $offset == 0 } {
+      break
+    }
+    set down [expr { $y - $offset >= [$core yMin] }]
+    set up [expr { $y + $track_pitch - $offset + $height <= [$core yMax] }]
+    if { $down && ($offset <= $track_pitch / 2 || !$up) } {
+      set y [expr { $y - $offset }]
+    } else {
+      set y [expr { $y + $track_pitch - $offset }]
+    }
+  }
+  if { $offset != 0 } {
+    utl::error FLW 906 "The pins of [$inst getName] are off the M4 tracks."
+  }
   $inst setPlacementStatus FIRM
 }
 

@@ -164,3 +164,28 @@ proc pec_find_port { name } {
   }
   return $bterm
 }
+
+# CLOCK NETWORK
+proc pec_output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" && [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc pec_driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Latest rising arrival at an instance pin, with the clocks as they are set.
+proc pec_arrival { iterm } {
+  set pin [get_pins "[pec_plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}

@@ -267,6 +267,9 @@ foreach load $loads {
   [lindex $load 0] connect $scan_enable
 }
 
+# The new buffers and chain end drivers get their supplies.
+global_connect
+
 # REPORT
 set report_dir .
 if { [info exists ::env(REPORTS_DIR)] } {

@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/synth/pec.v"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
     parser.add_argument("--make-arg", action="append", default=[], help="extra make variable for the flow settings")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="layout from the clock tree on, whose placement regions have been released")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -341,8 +343,13 @@ def main():
 
     # REGIONS
     region_names = {"input", "lane0", "lane1", "lane2", "output"}
+    if args.after_tree:
+        report.check(not layout["regions"],
+                     "placement regions released before the clock tree (%d left)" % len(layout["regions"]))
+        print("INFO  region membership is not checked after the clock tree")
     found = {name for name in layout["regions"]}
-    report.check({"pec_" + name for name in region_names} <= found, "placement regions %s" % sorted(found))
+    if not args.after_tree:
+        report.check({"pec_" + name for name in region_names} <= found, "placement regions %s" % sorted(found))
     for group, contents in layout["groups"].items():
         boxes = layout["regions"].get(contents["region"], [])
         outside = []
