@@ -25,6 +25,11 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis maps against a tighter clock than sign-off. Its own wire estimate passed adders that missed by
+# 120 ps once placed with scan flops (a ripple chain in lane 1's first phase step), so it keeps a margin.
+set synthesis_margin [expr {[info exists ::env(SYNTH_MARGIN_PS)] ? $::env(SYNTH_MARGIN_PS) : 0}]
+set_clock_uncertainty -setup [expr {24.42 + $synthesis_margin}] [get_clocks clk_core]
+
 # The regional clock gates stay as the RTL places them, also where an enable could be proved constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
