@@ -177,3 +177,8 @@ include scripts/ci.mk
 # LAYOUT REPORTS
 
 include flow/layout.mk
+
+# OWN CHECKS
+
+include scripts/checks.mk
+include scripts/postroute.mk

@@ -119,6 +119,11 @@ def to_beats(samples):
 
 
 # CASES
+# Amplitudes that read the saturating entries of the tables case: 0xFF80 + 384 and 0x0040 - 384.
+SATURATE_HIGH = 0xF3C0
+SATURATE_LOW = 0x0CC0
+
+
 def case_basic():
     rng = random.Random(101)
     config = full_configuration(default_width_table(), [zero_inl_table()] * 6)
@@ -150,7 +155,38 @@ def case_wrap():
         phases += [(0x6000 + i * step) & 0xFFFF for i in range(12)]
 
     samples = [pm.sample_word(amplitude_code(0.7 + 0.2 * envelope(t)), p) for t, p in enumerate(phases)]
+    amplitude = amplitude_code(0.8)
+    for window in nudged_windows(rng, amplitude):
+        samples += [pm.sample_word(amplitude, p) for p in window]
     return config, to_beats(samples)
+
+
+def nudged_windows(rng, amplitude, per_step=2):
+    """Phase windows in which one code more or less of phase at one step moves an edge.
+
+    Later steps shrink an early error, so such windows are rare: for every iteration count, lane,
+    step and sign, a few are taken from random windows at a held amplitude.
+    """
+    width = pm.width_lookup(default_width_table(), amplitude)
+    windows = []
+    for iterations in (1, 2, 3):
+        for lane in range(pm.LANES):
+            for step in range(iterations):
+                for codes in (1, -1):
+                    found = 0
+                    while found < per_step:
+                        window = [rng.randrange(0x10000) for _ in range(4)]
+                        if nudge_shows(lane, window, width, iterations, (step, codes)):
+                            windows.append(window)
+                            found += 1
+    return windows
+
+
+def nudge_shows(lane, window, width, iterations, nudge):
+    coefficients = pm.phase_coefficients(window)
+    edges = [pm.compose(lane, pm.final_center(lane, coefficients, iterations, change), width)
+             for change in (None, nudge)]
+    return edges[0] != edges[1] and not edges[0][2] and not edges[1][2]
 
 
 def case_extreme():
@@ -265,11 +301,31 @@ def case_tables():
         converter = rng.randrange(6)
         address = rng.randrange(256)
         config.append(pm.config_beat(pm.TARGET_INL_FIRST + converter, address, rng.getrandbits(32)))
+    # entries whose interpolated width leaves 0 .. 65535
+    config.append(pm.config_beat(pm.TARGET_WIDTH_MAP, SATURATE_HIGH >> 8, pm.width_entry(0xFF80, 0x0200)))
+    config.append(pm.config_beat(pm.TARGET_WIDTH_MAP, SATURATE_LOW >> 8, pm.width_entry(0x0040, -0x0200)))
     config.append(lane_enable_beat(0xFFFFFFFF))
 
     samples = [pm.sample_word(rng.randrange(0x10000), rng.randrange(0x10000)) for _ in range(64)]
     samples += modulated(rng, 240, 0.0, 1.0, offset_mhz=23.0, deviation=0.4, bandwidth=0.05)
+    for amplitude, width, other in ((SATURATE_HIGH, 0xFFFF, 0xFFFE), (SATURATE_LOW, 0, 1)):
+        for lane in range(pm.LANES):
+            samples += held(amplitude, sensitive_phase(lane, width, other), 8)
     return config, to_beats(samples)
+
+
+
+def sensitive_phase(lane, width, other):
+    """First held phase at which width and other give different edges on the lane.
+
+    A held phase moves the center by the same amount at every iteration count, so the phase
+    found at ITERATIONS = 2 holds for all of them.
+    """
+    for phase in range(0x10000):
+        mu = pm.final_center(lane, pm.phase_coefficients([phase] * 4), 2)
+        if pm.compose(lane, mu, width) != pm.compose(lane, mu, other):
+            return phase
+    raise ValueError("no phase separates the two widths")
 
 
 def case_lanes():

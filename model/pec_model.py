@@ -121,10 +121,14 @@ def center_move(lane, phase):
     return MU0[lane] + ((-wrap16s(phase) * ONE_THIRD) >> 16)
 
 
-def final_center(lane, coefficients, iterations):
+def final_center(lane, coefficients, iterations, nudge=None):
+    """nudge = (step, codes) adds codes to the phase of one step, to find windows that show small errors."""
     mu = MU0[lane]
-    for _ in range(iterations):
-        mu = center_move(lane, phase_at(coefficients, mu))
+    for step in range(iterations):
+        phase = phase_at(coefficients, mu)
+        if nudge is not None and nudge[0] == step:
+            phase = (phase + nudge[1]) & 0xFFFF
+        mu = center_move(lane, phase)
     return mu
 
 

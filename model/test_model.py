@@ -1,5 +1,6 @@
 import sys
 import unittest
+from unittest import mock
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -160,13 +161,38 @@ class Vectors(unittest.TestCase):
     def test_files_match_the_generator(self):
         for name, build in gc.CASES.items():
             config, beats = build()
-            expected = pm.edge_words(config, beats, 2)
-            for suffix, words in (("cfg", config), ("smp", beats), ("exp", expected)):
+            files = [("cfg", config), ("smp", beats)]
+            for iterations in (1, 2, 3):
+                suffix = "exp" if iterations == 2 else f"exp_iter{iterations}"
+                files.append((suffix, pm.edge_words(config, beats, iterations)))
+            for suffix, words in files:
                 with self.subTest(case=name, file=suffix):
                     lines = (gc.CASES_DIR / f"{name}_{suffix}.hex").read_text().split("\n")
                     self.assertTrue(lines[0].startswith("//") and "model/gen_cases.py" in lines[0])
                     values = [int(line, 16) for line in lines[1:] if line]
                     self.assertEqual(values, [len(words)] + words)
+
+    def test_width_saturation_shows(self):
+        # A width that saturates one code short of either end must change an edge of every lane in the tables case.
+        config, beats = gc.case_tables()
+        for low, high in ((0, 0xFFFE), (1, 0xFFFF)):
+            def short_lookup(table, amplitude, low=low, high=high):
+                index = pm.field(amplitude, 15, 8)
+                fraction = pm.field(amplitude, 7, 0)
+                value = pm.field(table[index], 15, 0)
+                slope = pm.signed(pm.field(table[index], 31, 16), 16)
+                width = value + ((slope * fraction) >> 8)
+                return low if width < 0 else high if width > 0xFFFF else width
+
+            for iterations in (1, 2, 3):
+                with self.subTest(low=low, high=high, iterations=iterations):
+                    expected = pm.edge_words(config, beats, iterations)
+                    with mock.patch.object(pm, "width_lookup", short_lookup):
+                        changed = pm.edge_words(config, beats, iterations)
+                    for k in range(pm.LANES):
+                        mask = (1 << (72 + k)) | (0xFFFFFF << (24 * k))
+                        self.assertGreater(sum((a ^ b) & mask != 0 for a, b in zip(expected, changed)), 0,
+                                           f"lane {k}")
 
 
 if __name__ == "__main__":

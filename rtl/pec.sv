@@ -1,6 +1,6 @@
 // RF-PWM edge calculator top level.
 module pec #(
-  parameter int ITERATIONS = 2
+  parameter int ITERATIONS = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_dfe,

@@ -4,10 +4,16 @@ design = "design.json"
 # clk_core and clk_dfe come from one generator at 2:1, with rising edges aligned at the ports.
 related_clocks = [["clk_core", "clk_dfe"]]
 
+# A run can be pointed at a copy of the layout (-D layout=FOLDER -D synth=FOLDER), so that the flow may go
+# on while sign-off reads a fixed database.
+[vars]
+layout = "build/flow/results/asap7/pec/base"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/pec.v"
-def = "build/flow/results/asap7/pec/base/6_final.def"
-gds = "build/flow/results/asap7/pec/base/6_final.gds"
+synth = "$synth/pec.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -49,3 +55,10 @@ scheme = "other"
 from = ["rst_core_n", "rst_dfe_n"]
 modes = ["shift"]
 reason = "test_mode takes the resets past their synchronizers, and the tester drives them on scan_clk"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "pec_tx_control"
+text = ["default: state <= OFF;"]
+reason = "state has three codes and resets to OFF, so no input leads to the fourth code (2'd3)"

@@ -1,13 +1,16 @@
 `timescale 1ns/10fs
 
-module pec_tb;
+module pec_tb #(
+  parameter int ITERATIONS = 3                          // must equal the design's default
+);
 
   // SIZES
-  localparam int ITERATIONS = 2;                        // the design's default
   localparam int WORD_DELAY = 17 + 5 * ITERATIONS;      // history entry to edge word, core cycles
   localparam int DRAIN_CYCLES = 24 + 5 * ITERATIONS;
   localparam int CORE_RESET_DELAY = 5;                  // pin sampled low to the first reset edge
-  localparam int LATENCY_LIMIT = 34;
+  localparam int LATENCY_EVEN = 20 + 5 * ITERATIONS;    // launch to edge word, core cycles
+  localparam int LATENCY_ODD = 21 + 5 * ITERATIONS;
+  localparam int LATENCY_LIMIT = 34;                    // stated at two iterations
   localparam real MPULSE_LIMIT = 3686.4;
   localparam int RING = 128;
   localparam int CASES = 8;

@@ -512,6 +512,7 @@
 
   task automatic load_case(int case_id, string name, string tag);
     string base = {"tests/cases/", name};
+    string expected_file;
     int count;
     case_name[case_id] = name;
     case_tag[case_id] = tag;
@@ -538,20 +539,21 @@
     for (int i = 0; i < count; i++)
       sample_store[case_id * MAX_BEATS + i] = file_beats[i + 1];
 
+    expected_file = (ITERATIONS == 2) ? {base, "_exp.hex"} : {base, $sformatf("_exp_iter%0d.hex", ITERATIONS)};
     for (int i = 0; i <= MAX_WORDS; i++)
       file_words[i] = '0;
-    $readmemh({base, "_exp.hex"}, file_words);
+    $readmemh(expected_file, file_words);
     first_words = file_words;
     for (int i = 0; i <= MAX_WORDS; i++)
       file_words[i] = '1;
-    $readmemh({base, "_exp.hex"}, file_words);
+    $readmemh(expected_file, file_words);
     if (file_words[0] != first_words[0] || file_words[0] != 2 * count) begin
-      fail($sformatf("bench: %s_exp.hex unreadable or not two words per sample beat", base));
+      fail($sformatf("bench: %s unreadable or not two words per sample beat", expected_file));
       return;
     end
     for (int i = 0; i < 2 * count; i++) begin
       if (file_words[i + 1] != first_words[i + 1] || $isunknown(file_words[i + 1]) || file_words[i + 1][75])
-        fail($sformatf("bench: %s_exp.hex line %0d missing or not a 75-bit word", base, i + 1));
+        fail($sformatf("bench: %s line %0d missing or not a 75-bit word", expected_file, i + 1));
       word_store[case_id * MAX_WORDS + i] = file_words[i + 1][74:0];
     end
   endtask

@@ -183,7 +183,10 @@
     $display("latency even %0d odd %0d, %0d pulses over %0d cycles", latency[0], latency[1], pulse_count, pulse_last - pulse_first + 1);
     if (mpulse < MPULSE_LIMIT)
       fail($sformatf("workload: %0.3f Mpulse/s below %0.1f", mpulse, MPULSE_LIMIT));
-    if (latency[0] > LATENCY_LIMIT || latency[1] > LATENCY_LIMIT)
+    if (latency[0] != LATENCY_EVEN || latency[1] != LATENCY_ODD)
+      fail($sformatf("R8: latency even %0d, odd %0d, the specification gives %0d and %0d at ITERATIONS = %0d",
+                     latency[0], latency[1], LATENCY_EVEN, LATENCY_ODD, ITERATIONS));
+    if (ITERATIONS == 2 && (latency[0] > LATENCY_LIMIT || latency[1] > LATENCY_LIMIT))
       fail($sformatf("R8: latency even %0d, odd %0d above %0d core cycles", latency[0], latency[1], LATENCY_LIMIT));
   endtask
 
@@ -252,6 +255,7 @@
   // given parity, and offers a second beat at T + around_rise. NO_BEAT skips either beat.
   // A short burst then shows which beats were written.
   localparam int NO_BEAT = -100;
+  localparam int DRAIN_PARITY = DRAIN_CYCLES % 2;
 
   task automatic window_period(int fall_parity, int after_fall, logic [2:0] fall_value,
                                int rise_parity, int around_rise, logic [2:0] rise_value, int first);
@@ -264,7 +268,7 @@
       check_transfer(fall_edge + after_fall);
     end
 
-    raise_edge = fall_edge + 50;
+    raise_edge = fall_edge + DRAIN_CYCLES + 16;
     if (raise_edge % 2 == rise_parity)
       raise_edge++;
     beat_edge = raise_edge + 1 + around_rise;
@@ -314,7 +318,7 @@
     push_samples(0, 0, 7, new_serial());
     push_config_beat(config_beat(0, 0, 32'd0));
     wait_stream();
-    if (last_accept_edge > fall_edge + 33)
+    if (last_accept_edge > fall_edge + DRAIN_CYCLES - 1)
       fail("bench: DRAIN beat came too late");
 
     // tx_on back in DRAIN returns to ON
@@ -324,16 +328,17 @@
     push_samples(0, 200, 231, new_serial());
     wait_stream();
 
-    // edges of the write window, L the last edge sampling tx_on high, T the first
-    window_period(0, 36, 3'b010, 0, NO_BEAT, 3'b000, 300);     // written at L + 36
-    window_period(1, 35, 3'b000, 1, 1, 3'b000, 340);           // dropped at L + 35 and T + 1
-    window_period(0, 34, 3'b000, 0, 0, 3'b111, 380);           // written at T
-    window_period(1, 37, 3'b101, 0, NO_BEAT, 3'b000, 420);     // written at L + 37
-    window_period(0, 34, 3'b000, 0, 2, 3'b000, 460);           // dropped at L + 34 and T + 2
-    window_period(1, NO_BEAT, 3'b000, 1, -1, 3'b111, 500);     // written at T - 1
-    push_config_beat(config_beat(0, 0, 32'd0));                // dropped in ON
+    // edges of the write window, L the last edge sampling tx_on high, T the first, D = DRAIN_CYCLES;
+    // beats transfer only at clk_dfe edges, so the parity of L follows that of D
+    window_period(DRAIN_PARITY, DRAIN_CYCLES + 2, 3'b010, 0, NO_BEAT, 3'b000, 300);     // written at L + D + 2
+    window_period(1 - DRAIN_PARITY, DRAIN_CYCLES + 1, 3'b000, 1, 1, 3'b000, 340);       // dropped at L + D + 1 and T + 1
+    window_period(DRAIN_PARITY, DRAIN_CYCLES, 3'b000, 0, 0, 3'b111, 380);               // written at T
+    window_period(1 - DRAIN_PARITY, DRAIN_CYCLES + 3, 3'b101, 0, NO_BEAT, 3'b000, 420); // written at L + D + 3
+    window_period(DRAIN_PARITY, DRAIN_CYCLES, 3'b000, 0, 2, 3'b000, 460);               // dropped at L + D and T + 2
+    window_period(1, NO_BEAT, 3'b000, 1, -1, 3'b111, 500);                              // written at T - 1
+    push_config_beat(config_beat(0, 0, 32'd0));                                         // dropped in ON
     wait_stream();
-    window_period(0, 2, 3'b000, 0, NO_BEAT, 3'b000, 540);      // dropped in DRAIN
+    window_period(0, 2, 3'b000, 0, NO_BEAT, 3'b000, 540);                               // dropped in DRAIN
 
     // every table word rewritten as garbage while ON, then the same burst again
     step(2);

@@ -1,0 +1,18 @@
+# PROJECT CHECKS
+
+.PHONY: check-latency check-reset-x
+
+LATENCY_LIMIT ?= 34
+LATENCY_DIR ?= build/latency
+
+check-latency:
+	scripts/check_latency.sh --limit $(LATENCY_LIMIT) --out $(LATENCY_DIR)
+
+# The simulator's command line is kept in tools/. RESET_X_REPLACE names copies of RTL files that stand in for the
+# originals.
+FOUR_STATE_SIM ?= tools/four_state_sim.sh
+RESET_X_REPLACE ?=
+RESET_X_DIR ?= build/reset_x
+
+check-reset-x:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/check_reset_x.sh --out $(RESET_X_DIR) $(addprefix --replace ,$(RESET_X_REPLACE))
