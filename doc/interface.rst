@@ -105,7 +105,7 @@ Ports
      - clk_core
      - Pulse suppress per lane, driven by a register.
 
-The parameter ITERATIONS (default 2, legal 1 to 3) sets the number of
+The parameter ITERATIONS (default 3, legal 1 to 3) sets the number of
 center-move iterations and with it the latency.
 
 
@@ -339,7 +339,8 @@ The edge word of interval n is loaded at the clk_core edge
 
 Counted from the clk_dfe edge at which the DFE launches the beat (two core
 cycles before c0), the latency is 30 core cycles for even and 31 for odd
-samples at ITERATIONS = 2. Words of consecutive intervals leave on
+samples at ITERATIONS = 2, and 35 and 36 at the design's setting of 3. Words
+of consecutive intervals leave on
 consecutive core cycles. The edge word changes only at clk_core edges and
 holds for the whole cycle.
 
@@ -353,8 +354,11 @@ Configuration against tx_on
 A configuration beat is written when the transmit state is OFF in the core
 cycle before its decode edge (c1). At the port this gives the window below.
 T is the first clk_core edge that samples tx_on high, and L is the last
-clk_core edge that samples it high before it falls. Both edges were measured
-in simulation of the RTL at ITERATIONS = 2 (DRAIN_CYCLES = 34).
+clk_core edge that samples it high before it falls. The figures in the table
+are for ITERATIONS = 2 (DRAIN_CYCLES = 34), where they were first measured in
+simulation of the RTL. At the design's setting of 3 (DRAIN_CYCLES = 39) the
+falling window opens at L + 41, and the transmit run of the testbench places
+beats at L + 39 to L + 42 to check both outcomes.
 
 .. list-table:: Configuration write window
    :header-rows: 1
