@@ -1,0 +1,9 @@
+run,commit,iterations,stage reached,cells,area_um2,clk_core WNS ps (SS),TNS ps,hold WNS ps (FF),overflow,DRC,record
+synth-it1,23223b0+,1,synthesis,17555,4117,,,,,,synthesis_size.rst
+synth-it2,23223b0+,2,synthesis,26892,5480,,,,,,synthesis_size.rst
+synth-it3,23223b0+,3,synthesis,36281,6853,,,,,,synthesis_size.rst
+place-it2-a,23223b0+,2,detailed placement,,,-41.2,-484.6,,,,place_it2.rst
+place-it2-b,RTL 23223b0 flow 3758dce,2,detailed placement,28107,6217,-18.1,-86.8,-9.6 (before tree),,,place_it2.rst
+synth-it3-nofa,f8342fc+,3,synthesis,42452,7625,,,,,,place_it2.rst
+pass1-place,RTL 9f0deb9 flow 73e2235,3,detailed placement,43842,8543,-121.0,-488.9,-10.3 (before tree),,,route_pass1.rst
+pass1-route,RTL 9f0deb9 flow 73e2235,3,GDS,44980,8768,+22.9,0,+8.8,0,0,route_pass1.rst
