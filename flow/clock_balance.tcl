@@ -126,7 +126,7 @@ proc pec_pad { name net target sinks sizes tolerance } {
     unset_dont_touch [$driver getName]
     insert_buffer -net [$net getName] -buffer_cell [lindex $sizes 0] \
       -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
-      -buffer_name clock_pad_${name}_$count -net_name clock_pad_${name}_$count
+      -buffer_name clock_pad_${name}_buffer_$count -net_name clock_pad_${name}_$count
     set_dont_touch [$driver getName]
 
     # The new buffer either takes over the net or drives it from the old driver's side.

@@ -240,7 +240,7 @@ foreach name {input lane0 lane1 lane2 output} {
   lassign [pec_center_of [$tap_pin($name) getInst]] x y
   for { set index 0 } { $index < 3 && $latest - $arrival($name) > $tolerance } { incr index } {
     set feed [$tap_pin($name) getNet]
-    set pad [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] clock_trunk_${name}_pad_$index]
+    set pad [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] clock_trunk_${name}_pad_buffer_$index]
     set net [pec_new_net clock_trunk_${name}_pad_$index]
     $tap_pin($name) disconnect
     [$pad findITerm A] connect $feed

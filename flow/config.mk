@@ -15,9 +15,9 @@ export SDC_FILE ?= $(PEC_ROOT)/constraints/pec_func.sdc
 export PEC_FUNC_SDC := $(SDC_FILE)
 export PEC_SHIFT_SDC := $(PEC_ROOT)/constraints/pec_shift.sdc
 
-# scan_en stays free in the flow, so that shift paths between neighbouring
-# flops are timed at clk_core and get hold repair. Sign-off holds it at 0.
-export SCAN_EN_FREE = 1
+# scan_en is held at 0 in the flow, as in sign-off. Shift hold is repaired
+# with the shift constraints loaded beside the functional ones (modes.tcl).
+export SCAN_EN_FREE = 0
 
 # LIBRARIES AND CORNERS
 # The first threshold flavour gives taps, fill and hold buffers.
