@@ -50,11 +50,8 @@ from = ["rst_core_n", "rst_dfe_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by two flops in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_dfe_n"]
-modes = ["shift"]
-reason = "test_mode takes the resets past their synchronizers, and the tester drives them on scan_clk"
+# Shift mode is not searched for crossings (it only shifts the chains), so it needs no entry. In shift the
+# synchronizers are bypassed by test_mode and the tester drives both resets on scan_clk.
 
 # COVERAGE
 
