@@ -34,11 +34,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # FLOORPLAN
-# Die and core follow the netlist: cells, scan flops and the nine tables at
-# 56% of the core, 1.4 times as wide as tall.
+# The outline is fixed at RTL freeze (commit 9f0deb9). floorplan_size.py derived
+# it from that netlist: cells, scan flops and the nine tables at 56% of the
+# core, 1.4 times as wide as tall. PEC_FOLLOW_NETLIST=1 derives it afresh.
 export PEC_UTILIZATION ?= 0.56
+ifeq ($(PEC_FOLLOW_NETLIST),1)
 PEC_OUTLINE := $(shell python3 $(PEC_FLOW)/floorplan_size.py $(SYNTH_NETLIST_FILES) \
   --lef-dir $(PEC_RAM)/lef --utilization $(PEC_UTILIZATION) --aspect 1.4 --margin 2.16)
+else
+PEC_OUTLINE := 0.000 0.000 149.094 107.730 2.160 2.160 146.934 105.570
+endif
 export DIE_AREA = $(wordlist 1,4,$(PEC_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(PEC_OUTLINE))
 
