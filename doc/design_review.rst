@@ -10,8 +10,9 @@ specification or the reason for none, and the test or run that covers it.
 Tests are named as they are run: ``+test=NAME`` is a run of the testbench
 ``tb/pec_tb.sv``, the model self-test is ``model/test_model.py``, the
 four-state reset check is the short reset simulation in ``scripts/``, and
-sign-off checks are given by their names. The status column is filled in from
-the runs. None of the covering tests has run yet.
+sign-off checks are given by their names. The status column gives the result of the sign-off run recorded in
+``runs/signoff.csv`` and of the project's own checks on the same database
+(commit given in the README).
 
 First review
 ============
@@ -38,7 +39,7 @@ First review
        reset edges.
      - the four-state reset check, ``+test=reset_core``,
        ``+test=reset_both``
-     - not run
+     - passes (``reset_both``, four-state reset check)
    * - R2
      - The amplitude parabola overshoots at a clipped peak (66,559 at mu =
        1/2 for 0xF000, 0xFFFF, 0xFFFF, 0xF000) and undershoots at a null, and
@@ -47,7 +48,7 @@ First review
      - Amplitude carries a sign and a guard bit and saturates to 0 to 0xFFFF
        before the index.
      - ``+test=extreme``, model self-test
-     - not run
+     - passes (``extreme``)
    * - R3
      - Phase crossing +/- pi inside the window (+175, +178.5, -178, -174.5
        degrees) interpolates to +0.25 degrees instead of -179.75, so lane 1's
@@ -56,7 +57,7 @@ First review
      - Wrapped phase differences and a wrapping phase sum. The second review
        (C1) narrowed this to adjacent differences.
      - ``+test=wrap``, model self-test
-     - not run
+     - passes (``wrap``)
    * - R4
      - Without TREADY every TVALID beat is a transfer, so beats offered
        during a core-only reset or just after rst_dfe_n releases are taken
@@ -66,7 +67,7 @@ First review
        is in reset. Its output delay is 650 ps.
      - ``+test=reset_core``, ``+test=reset_dfe``, ``+test=reset_both``,
        sign-off ``sdc``
-     - not run
+     - passes (``reset_core``, ``reset_dfe``)
    * - R5
      - An INL correction of +6 at fine 1020 wraps to fine 2, and opposing
        corrections at zero width put the fall before the rise.
@@ -75,7 +76,7 @@ First review
        borrow and saturation. Suppression was later moved to the uncorrected
        positions (C2).
      - ``+test=inl``
-     - not run
+     - passes (``inl``)
    * - R6
      - Lane 2 at phase 0x8000 gives mu = 1.0, which a fractional mu wraps to
        0, two slots early.
@@ -83,7 +84,7 @@ First review
      - mu carries an integer bit. A center of 1.0 is slot next, fine 0
        (0x800).
      - ``+test=extreme``, model self-test
-     - not run
+     - passes (``extreme``)
    * - R7
      - The kit's fakeram7_256x32 model ORs a write into the old word, so a
        rewrite reads back the OR and a first write leaves X bits.
@@ -91,15 +92,16 @@ First review
      - Plain models of both SRAMs behind the wrappers, with pins checked
        against the kit's LEF and Liberty.
      - ``+test=config``, sign-off ``macros``
-     - not run
+     - passes (``config``)
    * - R8
      - The odd sample of a beat leaves one cycle after the even one, so the
        worst latency is 31, not 30.
      - low
      - The latency table states 30 and 31. Three cycles are spare against
        34.
-     - ``+test=workload`` (latency figure, even and odd)
-     - not run
+     - ``+test=workload`` (latency figure, even and odd),
+       ``scripts/check_latency.sh`` (the limit, at two iterations)
+     - passes: 35 and 36 cycles at three iterations; 31 at two, limit 34
    * - R9
      - Centered on 35.7 um bands, the 42 um width-map SRAMs of lanes 0 and 2
        reach 3.2 um past the core edges.
@@ -108,7 +110,7 @@ First review
        edges, and lane 1's is offset east. Lane regions are shaped around
        them.
      - ``scripts/check_floorplan.py``, sign-off ``macros``
-     - not run
+     - passes (floorplan check, ``macros``)
    * - R10
      - With the input region at 250 ps and the output region at 310 ps the
        skew meets 80 ps, but the tx_on register is 59 ps from the mean
@@ -118,7 +120,7 @@ First review
      - Port registers and chain ends are kept within 30 ps of their clock's
        mean arrival at every corner.
      - sign-off ``clocks`` in both modes, the trunk report at SS and FF
-     - not run
+     - passes: worst port register 8.2 ps from the mean at SS
    * - R11
      - Eight multiplies lie in series at ITERATIONS = 2, so a third stage on
        each gives 38 cycles against 34.
@@ -127,7 +129,7 @@ First review
        or restructured.
      - sign-off ``slack`` at SS, ``+test=workload`` (latency figure), run
        records in ``runs/``
-     - not run
+     - passes: routed setup +34.1 ps at SS
    * - R12
      - The locked ceiling of 100,000 cells with sign-off's factor of 1.5
        lets a netlist three times the planned size pass.
@@ -136,7 +138,7 @@ First review
        size of about 50,000 is held by the cell count of every synthesis and
        by the choice of ITERATIONS.
      - sign-off ``size``, cell counts in the run table in ``runs/``
-     - not run
+     - passes (43,060 synthesized cells, 14% below the planned 50,000)
 
 
 Second review
@@ -162,7 +164,7 @@ A second review of the revised plan worked six more cases through it.
        C1, C2 and the inner Horner sum keep full width, and only the final
        phase wraps.
      - ``+test=wrap``, model self-test
-     - not run
+     - passes (``wrap``, model self-test)
    * - C2
      - Suppression compared INL-corrected codes. A valid narrow pulse (ideal
        510 and 514 with corrections of +3 and -3) vanished, and an empty one
@@ -170,7 +172,7 @@ A second review of the revised plan worked six more cases through it.
      - Fixed. Suppression is decided from the uncorrected rise and fall and
        pipelined alongside the correction.
      - ``+test=inl``
-     - not run
+     - passes (``inl``)
    * - C3
      - A configuration beat just after tx_on fell was accepted and silently
        dropped, and the ports gave no definition of transmit off.
@@ -178,7 +180,7 @@ A second review of the revised plan worked six more cases through it.
        relative to tx_on at the port. Outside it a beat is discarded without
        effect.
      - ``+test=transmit``
-     - not run
+     - passes (``transmit``)
    * - C4
      - TREADY fell one clk_dfe edge too late, so a beat was accepted while
        the logic behind it was in reset.
@@ -187,7 +189,7 @@ A second review of the revised plan worked six more cases through it.
        reset one clk_dfe cycle later, and the minimum reset length includes
        this delay.
      - ``+test=reset_core``, ``+test=reset_dfe``, ``+test=reset_both``
-     - not run
+     - passes (``reset_core``, ``reset_dfe``, ``reset_both``)
    * - C5
      - Validity of the four-sample window was undefined at burst ends and
        gaps.
@@ -196,11 +198,11 @@ A second review of the revised plan worked six more cases through it.
        every core cycle, so latency stays fixed.
      - ``+test=transmit``, the vectors (first and last intervals of every
        burst suppressed)
-     - not run
+     - passes (``transmit``)
    * - C6
      - The 2-bit slot code had no defined values.
      - Settled. 0 previous, 1 own, 2 next, 3 never produced, as a natural
        12-bit position saturating at 0x000 and 0xBFF. To be agreed with the
        converter array (see *pec integration notes*).
      - ``+test=extreme``, ``+test=inl`` (own-slot codes), model self-test
-     - not run
+     - passes (``extreme``, ``inl``, model self-test)

@@ -755,10 +755,36 @@ Outline
      -
      - 8,920
 
-At the starting utilization of 56% this gives a core of 15,930 um2. With the
-specification's aspect ratio of 1.4:1, long side east-west, the core is about
-150 x 107 um. The outline is recomputed from the first synthesis and fixed at
-RTL freeze.
+At the starting utilization of 56% this planned area gives a core of 15,930
+um2. With the specification's aspect ratio of 1.4:1, long side east-west, the
+core is about 150 x 107 um.
+
+The outline was recomputed from the synthesized netlist of the RTL freeze
+(43,069 cells: 6,192 um2 of logic, 612 um2 of scan overhead on 8,392 flops and
+1,580 um2 of SRAM) at 56% and 1.4:1, by ``flow/floorplan_size.py``, and is now
+fixed:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Width x height (um)
+     - Lower left to upper right (um)
+   * - Die
+     - 149.094 x 107.730
+     - (0, 0) to (149.094, 107.730)
+   * - Core
+     - 144.774 x 103.410
+     - (2.160, 2.160) to (146.934, 105.570)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f0deb9, with ITERATIONS = 3. The outline above
+belongs to that freeze. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it gives that
+reason.
 
 Regions
 -------
@@ -767,7 +793,7 @@ Regions follow the data flow from west to east.
 
 * The input region is a strip along the west edge, with the clock roots and
   the enable registers at its middle.
-* The lanes are horizontal bands of 35.7 um (107/3): lane 0 north, lane 1 in
+* The lanes are horizontal bands of 34.5 um (a third of the core): lane 0 north, lane 1 in
   the middle, lane 2 south. Placement regions hold each lane in its band, with
   channels left open for tree and repair buffers.
 * The output region is a strip along the east edge and holds only the edge
