@@ -7,3 +7,5 @@ place-it2-b,RTL 23223b0 flow 3758dce,2,detailed placement,28107,6217,-18.1,-86.8
 synth-it3-nofa,f8342fc+,3,synthesis,42452,7625,,,,,,place_it2.rst
 pass1-place,RTL 9f0deb9 flow 73e2235,3,detailed placement,43842,8543,-121.0,-488.9,-10.3 (before tree),,,route_pass1.rst
 pass1-route,RTL 9f0deb9 flow 73e2235,3,GDS,44980,8768,+22.9,0,+8.8,0,0,route_pass1.rst
+pass2-place,RTL 9f0deb9 flow bbd08b3,3,detailed placement,,8567,+10.1,0,-11.5 (before tree),,,route_pass2.rst
+pass2-route,RTL 9f0deb9 flow 1543d95,3,GDS (signed off run),45268,8878,+34.1,0,+5.5,0,0,route_pass2.rst
