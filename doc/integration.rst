@@ -4,8 +4,8 @@ pec integration notes
 
 ``pec`` is a hard block in ASAP7, placed once in each of the four transmit
 chains of the radio SoC. It abuts the DFE on its west edge and the converter
-array on its east edge. The outline is about 150 x 107 um and is fixed at RTL
-freeze. The ports and their behaviour are given in *pec interface*.
+array on its east edge. The outline is 149.094 x 107.730 um and was fixed at
+RTL freeze. The ports and their behaviour are given in *pec interface*.
 
 
 Hand-off views
@@ -33,7 +33,7 @@ Hand-off views
      - ``constraints/pec_func.sdc`` and ``constraints/pec_shift.sdc``, in ps
        and fF.
 
-All views are rebuilt from a clean checkout by the Makefile.
+All views are rebuilt from a clean checkout by the Makefile (``make views``). How each one is made and checked is given in *pec hand-off views*.
 
 
 Pins
@@ -140,59 +140,85 @@ its power mesh, and signals stay on M1 to M7.
 Clock trunk report
 ==================
 
-The figures come from the routed database and are entered once it exists.
+The figures come from the routed database of the signed-off run, measured by
+``scripts/trunk_report.py`` with extracted parasitics, one corner per session.
+The full report is ``runs/trunk_report.txt`` and is rebuilt by
+``make trunk_report``. Delays are the latest rising arrivals with the late
+derate.
 
-.. list-table:: Trunk report (placeholder, from the routed database)
+.. list-table:: Trunk report
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Item
      - Target
      - SS
+     - TT
      - FF
    * - clk_core port to lane 0 gate
      - 130 ps
-     -
-     -
+     - 106.7
+     - 81.3
+     - 68.3
    * - clk_core port to lane 1 gate
      - 130 ps
-     -
-     -
+     - 117.0
+     - 88.7
+     - 74.0
    * - clk_core port to lane 2 gate
      - 130 ps
-     -
-     -
+     - 106.9
+     - 81.6
+     - 68.5
    * - clk_core port to output gate
      - 130 ps
-     -
-     -
+     - 112.5
+     - 86.4
+     - 73.0
    * - clk_core port to the ungated branch
      - 130 ps
-     -
-     -
+     - 112.9
+     - 84.8
+     - 70.0
    * - Tap spread
      - 20 ps
-     -
-     -
+     - 10.3
+     - 7.4
+     - 5.7
    * - Largest insertion
      - 350 ps
-     -
-     -
+     - 273.1
+     - 204.9
+     - 168.0
    * - clk_core skew across regions
      - 80 ps
-     -
-     -
+     - 31.1
+     - 21.0
+     - 14.6
    * - clk_dfe against clk_core at the unpack registers
      - 40 ps
-     -
-     -
+     - -2.8
+     - -5.0
+     - -6.9
    * - Port registers from the mean arrival
      - 30 ps
-     -
-     -
+     - 8.2
+     - 4.9
+     - 4.0
+
+Of the 8,392 flops, 7,968 (94.9%) are behind a regional gate.
 
 
 Status
 ======
 
-The block is not signed off.
+The block is signed off: ``signoff run`` gives SIGNOFF PASS on the routed
+database of commit a95f505 (RTL frozen at 9f0deb9). The outline is fixed at
+die 149.094 x 107.730 um and core 144.774 x 103.410 um. Two points need the
+integrator's attention:
+
+* At the chosen ITERATIONS = 3 the latency is 35 and 36 core cycles. The
+  specification states its limit of 34 at two iterations, where the block
+  measures 31.
+* The slot code values (0 previous, 1 own, 2 next) must be agreed with the
+  converter array.
