@@ -87,9 +87,9 @@ define layout_stamp
 @mkdir -p $(@D)
 @own=$(call flow_files,$(FLOW_VARIABLES_$(1))); \
 named=$(call flow_files,$(FLOW_VARIABLES)); \
-helpers=$$(find $(CURDIR)/flow -type f ! -name '*.pyc' | sort | while read -r file; do \
+others=$$(find $(CURDIR)/flow -type f ! -name '*.pyc' | sort | while read -r file; do \
   grep -qxF "$$file" <<< "$$named" || echo "$$file"; done); \
-sha256sum $$own $$helpers $(SDC_FILES) tools/tools.mk $(2) /dev/null | sed "s| $(CURDIR)/| |" > $@.new
+sha256sum $$own $$others $(SDC_FILES) tools/tools.mk $(2) /dev/null | sed "s| $(CURDIR)/| |" > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -20,7 +20,7 @@ TARGET_INL_LAST = 7
 REGISTER_LANE_ENABLE = 0x00
 
 
-# BIT HELPERS
+# BIT FIELDS
 def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
 
