@@ -163,8 +163,24 @@ check:
 	signoff validate signoff/pec.toml
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
+# The sign-off command, then the project's own checks of what it does not measure. Every step runs, and the
+# target fails if any of them failed.
+OWN_CHECKS := check-latency check-reset-x check-postroute check-vt-mix check-floorplan-final trunk_report check-views
+
 signoff: $(STAGE_DIR)/gds.done
-	signoff run signoff/pec.toml
+	status=0; \
+	signoff run signoff/pec.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+.PHONY: check-vt-mix check-floorplan-final
+FINAL_DEF := build/flow/results/asap7/$(TOP)/base/6_final.def
+
+check-vt-mix: $(STAGE_DIR)/gds.done
+	python3 scripts/check_vt_mix.py $(FINAL_DEF)
+
+check-floorplan-final: $(STAGE_DIR)/gds.done
+	python3 scripts/check_floorplan.py --after-tree $(FINAL_DEF)
 
 # HAND-OFF VIEWS
 
