@@ -83,6 +83,8 @@ through placement, the placed-database checks (unconstrained endpoints, constrai
 macro legality, supply connections, each seen to fail on a planted input in every run), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF and the floorplan check.
 
+A whole `make ci` took 291 s on eight cores in a fresh clone with an empty HOME (commit 8becee9).
+
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/pec.v` |
