@@ -76,3 +76,16 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mpulse_per_s"
 min = 3686.4
+
+# LATENCY
+# West port to east port, in core cycles, from the workload run's FIGURE latency_cycles line (the worst of the
+# even and odd sample). The DPD observation path's alignment fixes it, so it holds at the setting that ships.
+[[goal]]
+figure = "bench_latency_cycles"
+max = 34
+
+# OUTLINE
+# Fixed at RTL freeze: 56% starting utilization, 1.4:1, long side east-west (die 149.094 x 107.730 um).
+[[goal]]
+figure = "die_area_um2"
+max = 16062
