@@ -2,7 +2,6 @@
 module pec_edge_compose #(
   parameter int LANE = 0
 ) (
-  input  logic        clk,
   input  logic [16:0] mu,
   input  logic [15:0] width,      // 1/64 fine code
   output logic [11:0] rise,       // {slot, fine}
@@ -10,26 +9,23 @@ module pec_edge_compose #(
   output logic        empty       // before the converter correction
 );
 
+  // The positions are not registered here: they drive the converter tables' addresses,
+  // whose own input registers take them at c23.
+
   // Slot k's center sits 65536 * (1 - k) above slot 0's in units of 1/64 code.
   localparam int SLOT_OFFSET = 65536 * (1 - LANE);
 
-  int          center_rounded;  // 2 * Pc64 + 64
-  int          rise_sum;
-  int          fall_sum;
-  logic [11:0] rise_next;
-  logic [11:0] fall_next;
+  int center_rounded;  // 2 * Pc64 + 64
+  int rise_sum;
+  int fall_sum;
 
   assign center_rounded = 6 * int'(mu) + 2 * SLOT_OFFSET + 64;
   assign rise_sum = center_rounded - int'(width);
   assign fall_sum = center_rounded + int'(width);
-  assign rise_next = 12'(rise_sum >>> 7);
-  assign fall_next = 12'(fall_sum >>> 7);
+  assign rise = 12'(rise_sum >>> 7);
+  assign fall = 12'(fall_sum >>> 7);
 
   // The width is never negative, so the fall can only reach the rise by being equal to it.
-  always_ff @(posedge clk) begin
-    rise <= rise_next;
-    fall <= fall_next;
-    empty <= (fall_next == rise_next);
-  end
+  assign empty = (fall == rise);
 
 endmodule

@@ -1,11 +1,14 @@
 // INL correction of one converter's edge position, saturated to the slot range.
+// The position comes unregistered from the edge compose: the table's own input register
+// samples its address at c23. The corrected code leaves unregistered and is taken by the
+// edge word register at c26.
 module pec_inl_correct (
   input  logic        clk,
-  input  logic [11:0] position,       // {slot, fine}
+  input  logic [11:0] position,       // {slot, fine}, unregistered
   input  logic        table_write,
   input  logic [5:0]  table_address,
   input  logic [27:0] table_data,
-  output logic [11:0] corrected
+  output logic [11:0] corrected       // unregistered, for the edge word register
 );
 
   // TABLE READ
@@ -56,13 +59,13 @@ module pec_inl_correct (
 
   assign position_sum = (int'(position_product) <<< 10) + (int'(value_product) <<< 4) + (int'(product_high) <<< 2) + int'(product_low) + 512;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (position_sum < 0)
-      corrected <= '0;
+      corrected = '0;
     else if (position_sum >= 3072 * 1024)
-      corrected <= 12'd3071;
+      corrected = 12'd3071;
     else
-      corrected <= 12'(position_sum >>> 10);
+      corrected = 12'(position_sum >>> 10);
   end
 
 endmodule

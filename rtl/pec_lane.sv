@@ -20,9 +20,9 @@ module pec_lane #(
   input  logic        inl_fall_write,   // converter 2k + 1
   input  logic [5:0]  inl_address,
   input  logic [27:0] inl_data,
-  output logic [11:0] rise,             // registered at c27
-  output logic [11:0] fall,             // registered at c27
-  output logic        suppress          // registered at c27
+  output logic [11:0] rise,             // unregistered, taken by the edge word register at c26
+  output logic [11:0] fall,             // unregistered, taken by the edge word register at c26
+  output logic        suppress          // unregistered, taken by the edge word register at c26
 );
 
   localparam int CENTER = (LANE == 0) ? 10923 : (LANE == 1) ? 32768 : 54613;
@@ -87,7 +87,7 @@ module pec_lane #(
 
   // CENTER AND VALID ALONGSIDE
   logic [16:0] mu_delay [4];    // c19 to c22
-  logic [7:0]  valid_delay;     // c19 to c26
+  logic [6:0]  valid_delay;     // c19 to c25
 
   always_ff @(posedge clk) begin
     mu_delay[0] <= amplitude_mu;
@@ -100,7 +100,7 @@ module pec_lane #(
     if (reset)
       valid_delay <= '0;
     else
-      valid_delay <= {valid_delay[6:0], amplitude_valid};
+      valid_delay <= {valid_delay[5:0], amplitude_valid};
   end
 
   // EDGE COMPOSE
@@ -111,7 +111,6 @@ module pec_lane #(
   pec_edge_compose #(
     .LANE (LANE)
   ) u_edge_compose (
-    .clk   (clk),
     .mu    (mu_delay[3]),
     .width (width),
     .rise  (rise_position),
@@ -141,17 +140,13 @@ module pec_lane #(
   // SUPPRESS
   // The empty flag comes from the uncorrected positions, because the two converters'
   // corrected codes are not on a common scale.
-  logic [2:0] empty_delay;      // c24 to c26
+  // The valid delay is cleared in reset, so the lane suppresses through reset.
+  logic [2:0] empty_delay;      // c23 to c25
 
   always_ff @(posedge clk) begin
     empty_delay <= {empty_delay[1:0], empty};
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      suppress <= 1'b1;
-    else
-      suppress <= ~valid_delay[7] | ~lane_enable | empty_delay[2];
-  end
+  assign suppress = ~valid_delay[6] | ~lane_enable | empty_delay[2];
 
 endmodule

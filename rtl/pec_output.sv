@@ -1,4 +1,5 @@
-// Edge word register at the east edge.
+// Edge word register at the east edge. It takes each lane's corrected edges and suppress
+// unregistered from the lane, at c26.
 module pec_output (
   input  logic             clk,          // output region's gated clock
   input  logic             reset,

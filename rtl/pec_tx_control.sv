@@ -15,7 +15,7 @@ module pec_tx_control #(
   output logic       output_gate_enable
 );
 
-  localparam int DRAIN_CYCLES = 24 + 5 * ITERATIONS;
+  localparam int DRAIN_CYCLES = 22 + 5 * ITERATIONS;
   localparam logic [5:0] DRAIN_LAST = 6'(DRAIN_CYCLES - 1);
 
   typedef enum logic [1:0] {
