@@ -299,8 +299,8 @@ at the port.
        of reset.
      - One edge word per core cycle.
    * - DRAIN
-     - From ON when the registered tx_on is 0. Lasts DRAIN_CYCLES = 24 +
-       5*ITERATIONS core cycles (34 at ITERATIONS = 2).
+     - From ON when the registered tx_on is 0. Lasts DRAIN_CYCLES = 22 +
+       5*ITERATIONS core cycles (37 at ITERATIONS = 3).
      - The words of samples that entered in ON, then suppressed words.
 
 * Samples enter the history as valid only in ON. In DRAIN the pipeline empties
@@ -334,14 +334,13 @@ Latency and output timing
 Let c0 be the clk_dfe edge at which the beat holding sample n is accepted.
 The edge word of interval n is loaded at the clk_core edge
 
-* c0 + 18 + 5*ITERATIONS for even n (c0 + 28 at ITERATIONS = 2),
-* c0 + 19 + 5*ITERATIONS for odd n (c0 + 29 at ITERATIONS = 2).
+* c0 + 16 + 5*ITERATIONS for even n (c0 + 31 at ITERATIONS = 3),
+* c0 + 17 + 5*ITERATIONS for odd n (c0 + 32 at ITERATIONS = 3).
 
 Counted from the clk_dfe edge at which the DFE launches the beat (two core
-cycles before c0), the latency is 30 core cycles for even and 31 for odd
-samples at ITERATIONS = 2, and 35 and 36 at the design's setting of 3. Words
-of consecutive intervals leave on
-consecutive core cycles. The edge word changes only at clk_core edges and
+cycles before c0), the latency at the shipped setting of three iterations is
+33 core cycles for even and 34 for odd samples (28 and 29 at two iterations).
+Words of consecutive intervals leave on consecutive core cycles. The edge word changes only at clk_core edges and
 holds for the whole cycle.
 
 
@@ -355,10 +354,9 @@ A configuration beat is written when the transmit state is OFF in the core
 cycle before its decode edge (c1). At the port this gives the window below.
 T is the first clk_core edge that samples tx_on high, and L is the last
 clk_core edge that samples it high before it falls. The figures in the table
-are for ITERATIONS = 2 (DRAIN_CYCLES = 34), where they were first measured in
-simulation of the RTL. At the design's setting of 3 (DRAIN_CYCLES = 39) the
-falling window opens at L + 41, and the transmit run of the testbench places
-beats at L + 39 to L + 42 to check both outcomes.
+are for the shipped setting of ITERATIONS = 3 (DRAIN_CYCLES = 37). The
+transmit run of the testbench places beats on both sides of each edge of the
+window to check both outcomes.
 
 .. list-table:: Configuration write window
    :header-rows: 1
@@ -373,8 +371,8 @@ beats at L + 39 to L + 42 to check both outcomes.
        This is harmless, because no valid sample reaches a table read
        before T + 16.
    * - falls after L
-     - c0 <= L + 35: discarded; c0 >= L + 36: written
-     - The state is DRAIN after L + 2 and OFF after L + 36. A discarded
+     - c0 <= L + 38: discarded; c0 >= L + 39: written
+     - The state is DRAIN after L + 2 and OFF after L + 39. A discarded
        beat changes no table and no register.
 
 In general the falling window opens at L + DRAIN_CYCLES + 2.

@@ -340,13 +340,13 @@ Every multiply is split over two register stages (one operand is split into a
 high and a low part, both partial products are registered, and they are added
 in the next stage). Every SRAM read is registered before it feeds a multiply.
 A multiply that misses timing in two stages is narrowed or restructured, never
-given a third stage, because eight multiplies lie in series at ITERATIONS = 2.
+given a third stage, because ten multiplies lie in series at ITERATIONS = 3.
 
 Edges are counted in core cycles from c0, the clk_dfe edge (which is also a
 clk_core edge) at which TVALID and TREADY are sampled high. The DFE launches
 the beat at c-2.
 
-.. list-table:: Stages at ITERATIONS = 2
+.. list-table:: Stages at ITERATIONS = 3, the shipped setting
    :header-rows: 1
    :widths: 14 14 72
 
@@ -381,44 +381,45 @@ the beat at c-2.
    * - c10 to c14
      - lane
      - Phase step 2, the same five stages.
-   * - c15 to c18
+   * - c15 to c19
      - lane
-     - Amplitude evaluation in four stages. The saturated A registered at c18
+     - Phase step 3, the same five stages.
+   * - c20 to c23
+     - lane
+     - Amplitude evaluation in four stages. The saturated A registered at c23
        drives the width-map address.
-   * - c19
-     - lane
-     - Width-map SRAM samples its address.
-   * - c20
-     - lane
-     - Read data registered.
-   * - c21
-     - lane
-     - S*f partial products.
-   * - c22
-     - lane
-     - W.
-   * - c23
-     - lane
-     - Edge compose: rise, fall, empty.
    * - c24
      - lane
-     - INL SRAMs sample their addresses.
+     - Width-map SRAM samples its address.
    * - c25
      - lane
      - Read data registered.
    * - c26
      - lane
-     - Si*g partial products.
+     - S*f partial products.
    * - c27
      - lane
-     - Corrected rise and fall, suppress.
+     - W.
    * - c28
+     - lane
+     - INL SRAMs sample their addresses. The edge compose (rise, fall,
+       empty) is not registered: it drives the addresses straight from W and
+       mu, and the rise, fall and empty registers beside the tables take the
+       same values.
+   * - c29
+     - lane
+     - Read data registered.
+   * - c30
+     - lane
+     - Si*g partial products.
+   * - c31
      - output
-     - Edge word register.
+     - Edge word register. It takes the corrected, clamped rise and fall
+       and the suppress flag straight from the lanes' last sums.
 
 With I iterations the phase steps occupy c5 to c(4+5I), and every later stage
-moves by 5(I-2). The edge word of an even interval is then loaded at
-c(18+5I).
+moves by 5(I-3). The edge word of an even interval is then loaded at
+c(16+5I).
 
 Latency is counted from the clk_dfe edge at which the DFE launches the beat
 that carries sample n to the clk_core edge that loads the edge word of interval
@@ -427,10 +428,10 @@ core cycle after the even interval's, so it leaves one cycle later.
 
 .. list-table:: Latency budget
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
    * - Step
-     - Edges
+     - Edges (I = 3)
      - Core cycles
    * - Stream register and unpack
      - c-2 to c1
@@ -441,36 +442,56 @@ core cycle after the even interval's, so it leaves one cycle later.
    * - Coefficients
      - c4
      - 1
-   * - Phase step, per iteration
-     - c5 to c9
-     - 5
+   * - Phase steps, five per iteration
+     - c5 to c19
+     - 5I
    * - Amplitude evaluation
-     - c15 to c18
+     - c20 to c23
      - 4
    * - Width map (address, read, interpolation)
-     - c19 to c22
-     - 4
-   * - Edge compose
-     - c23
-     - 1
-   * - INL correction (address, read, interpolation)
      - c24 to c27
      - 4
-   * - Output register
-     - c28
+   * - INL correction (address from the edge compose, read, partial products)
+     - c28 to c30
+     - 3
+   * - Edge word register (corrected sum)
+     - c31
      - 1
    * - Total, even sample
      -
-     - 20 + 5I = 30
+     - 18 + 5I
    * - Total, odd sample
      -
-     - 21 + 5I = 31
+     - 19 + 5I
 
-The specification's limit is 34 core cycles at two iterations, so three cycles
-are spare. One iteration gives 25 and 26 cycles. Three iterations give 35 and
-36. The design is set to three iterations, so its latency is 35 and 36
-cycles. The specification states its limit at two iterations, where the
-project's latency check measures it (31 cycles).
+.. list-table:: Latency for each accepted setting, in core cycles
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ITERATIONS
+     - Even sample
+     - Odd sample
+     - DRAIN_CYCLES
+   * - 1
+     - 23
+     - 24
+     - 27
+   * - 2
+     - 28
+     - 29
+     - 32
+   * - 3 (shipped)
+     - 33
+     - 34
+     - 37
+
+The specification's limit is 34 core cycles at the setting that ships, because
+the DPD observation path is aligned to it. The odd sample meets it exactly at
+three iterations. Two stages were removed after RTL freeze to reach it (at
+freeze the latency was 35 and 36). The edge compose register went, so that the
+INL tables sample addresses computed from W and mu, and the corrected-edge
+register went, so that the edge word register takes the clamped sum. The
+project's latency check measures every accepted setting against the limit.
 
 
 Transmit states and gate enables
@@ -478,9 +499,9 @@ Transmit states and gate enables
 
 The transmit state (OFF, ON, DRAIN) follows tx_on, which is registered at the
 port (tx_on_q). OFF and DRAIN go to ON when tx_on_q is 1. ON goes to DRAIN when
-tx_on_q is 0, and DRAIN goes to OFF after DRAIN_CYCLES = 24 + 5*ITERATIONS core
-cycles (34 at ITERATIONS = 2). A sample enters the history as valid only while
-the state is ON. The last valid entry reaches the edge word 15 + 5*ITERATIONS
+tx_on_q is 0, and DRAIN goes to OFF after DRAIN_CYCLES = 22 + 5*ITERATIONS core
+cycles (37 at ITERATIONS = 3). A sample enters the history as valid only while
+the state is ON. The last valid entry reaches the edge word 13 + 5*ITERATIONS
 cycles after it enters the history head, so DRAIN outlasts the pipeline by nine
 cycles and the words written at the end of DRAIN are suppressed. The behaviour
 at the ports is given in *pec interface*, section Transmit behaviour.
