@@ -153,7 +153,7 @@ bench:
 	done
 
 equivalence: $(SYNTH_DIR)/pec.v
-	$(EQCHECK_RUN) $(SYNTH_DIR)/pec.v build/equivalence$(if $(ITERATIONS),_it$(ITERATIONS)) $(SYNTH_DIR)/stages
+	$(EQUIVALENCE_RUN) $(SYNTH_DIR)/pec.v build/equivalence$(if $(ITERATIONS),_it$(ITERATIONS)) $(SYNTH_DIR)/stages
 
 EARLY_INPUT ?= $(SYNTH_DIR)/pec.v
 early: $(EARLY_INPUT)

@@ -120,9 +120,9 @@ ci-faults: $(PLACED_DEF) $(CI_DIR)/flow.sh
 
 # EQUIVALENCE
 
-ci-equivalence: EQCHECK_THREADS = $(CI_THREADS)
+ci-equivalence: EQUIVALENCE_THREADS = $(CI_THREADS)
 ci-equivalence: $(PLACED_NETLIST)
-	$(EQCHECK_RUN) $(PLACED_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
+	$(EQUIVALENCE_RUN) $(PLACED_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
 
 $(PLACED_NETLIST):
 	@echo "$@ is written by ci-checks"; exit 1
