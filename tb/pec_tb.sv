@@ -5,12 +5,12 @@ module pec_tb #(
 );
 
   // SIZES
-  localparam int WORD_DELAY = 17 + 5 * ITERATIONS;      // history entry to edge word, core cycles
-  localparam int DRAIN_CYCLES = 24 + 5 * ITERATIONS;
+  localparam int WORD_DELAY = 15 + 5 * ITERATIONS;      // history entry to edge word, core cycles
+  localparam int DRAIN_CYCLES = 22 + 5 * ITERATIONS;
   localparam int CORE_RESET_DELAY = 5;                  // pin sampled low to the first reset edge
-  localparam int LATENCY_EVEN = 20 + 5 * ITERATIONS;    // launch to edge word, core cycles
-  localparam int LATENCY_ODD = 21 + 5 * ITERATIONS;
-  localparam int LATENCY_LIMIT = 34;                    // stated at two iterations
+  localparam int LATENCY_EVEN = 18 + 5 * ITERATIONS;    // launch to edge word, core cycles
+  localparam int LATENCY_ODD = 19 + 5 * ITERATIONS;
+  localparam int LATENCY_LIMIT = 34;                    // every accepted setting
   localparam real MPULSE_LIMIT = 3686.4;
   localparam int RING = 128;
   localparam int CASES = 8;

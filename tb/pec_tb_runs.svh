@@ -186,8 +186,9 @@
     if (latency[0] != LATENCY_EVEN || latency[1] != LATENCY_ODD)
       fail($sformatf("R8: latency even %0d, odd %0d, the specification gives %0d and %0d at ITERATIONS = %0d",
                      latency[0], latency[1], LATENCY_EVEN, LATENCY_ODD, ITERATIONS));
-    if (ITERATIONS == 2 && (latency[0] > LATENCY_LIMIT || latency[1] > LATENCY_LIMIT))
-      fail($sformatf("R8: latency even %0d, odd %0d above %0d core cycles", latency[0], latency[1], LATENCY_LIMIT));
+    if (latency[0] > LATENCY_LIMIT || latency[1] > LATENCY_LIMIT)
+      fail($sformatf("R8: latency even %0d, odd %0d above %0d core cycles at ITERATIONS = %0d", latency[0], latency[1],
+                     LATENCY_LIMIT, ITERATIONS));
   endtask
 
   // CONFIGURATION
