@@ -82,6 +82,9 @@ def check_lef(path, ports, die):
         check(info["layer"] in pins[port], f"{path}: PIN {port} has no shape on {info['layer']}")
     for pin in sorted(set(pins) - set(ports)):
         check(False, f"{path}: PIN {pin} is not a port of the layout")
+    for port, info in ports.items():
+        if info["use"] in ("POWER", "GROUND") and port in pins:
+            check(pins[port] == {"M9"}, f"{path}: supply PIN {port} is on {' '.join(sorted(pins[port]))}, not M9 alone")
     obstructions = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.S | re.M)
     if check(obstructions, f"{path}: no OBS"):
         layers = sorted(set(re.findall(r"LAYER\s+(\S+)\s*;", obstructions.group(1))))
@@ -116,14 +119,27 @@ def check_netlist(path, ports):
 
 def check_pin_table(path, ports):
     lines = Path(path).read_text().splitlines()
-    check(lines and lines[0] == "port,direction,edge,layer,x_um,y_um", f"{path}: unexpected header")
+    check(lines and lines[0] == "port,direction,edge,layer,x_um,y_um,group,bit", f"{path}: unexpected header")
     rows = [line.split(",") for line in lines[1:]]
     listed = {row[0] for row in rows}
     signals = {port for port, info in ports.items() if info["use"] not in ("POWER", "GROUND")}
     for port in sorted(signals - listed):
         check(False, f"{path}: port {port} is missing")
     check(len(rows) == len(listed), f"{path}: a port is listed twice")
-    print(f"pins: {len(rows)} rows")
+
+    # East edge, north to south: per lane the falling code, the rising code, each from bit 11 down, and the
+    # suppress bit, lane 0 first.
+    expected = []
+    for lane in range(3):
+        for offset in range(23, -1, -1):
+            expected.append(f"edge_code[{24 * lane + offset}]")
+        expected.append(f"edge_suppress[{lane}]")
+    east = [row[0] for row in rows if len(row) > 2 and row[2] == "east"]
+    if east != expected:
+        first = next((index for index, (a, b) in enumerate(zip(east, expected)) if a != b), min(len(east), 75))
+        check(False, f"{path}: east edge out of order at position {first}: "
+                     f"{east[first] if first < len(east) else 'end'} where {expected[first]} belongs")
+    print(f"pins: {len(rows)} rows, {len(east)} on the east edge")
 
 
 # LIBERTY

@@ -46,6 +46,29 @@ def read_pins(path):
     return units, die, pins
 
 
+# Each port's group along its edge and its bit within the group. Lane k sends its rising edge on
+# edge_code[24k+11:24k] (converter 2k) and its falling edge on edge_code[24k+23:24k+12] (converter 2k+1).
+def group_of(port):
+    name, _, index = port.partition("[")
+    bit = int(index.rstrip("]")) if index else 0
+    if name == "edge_code":
+        lane, offset = divmod(bit, 24)
+        return f"lane{lane} {'fall' if offset >= 12 else 'rise'}", offset % 12
+    if name == "edge_suppress":
+        return f"lane{bit} suppress", 0
+    if name.startswith("s_axis_"):
+        return "stream", bit
+    if name in ("scan_in", "scan_out"):
+        return "scan", bit
+    if name in ("clk_core", "clk_dfe", "scan_clk"):
+        return "clock", 0
+    if name in ("rst_core_n", "rst_dfe_n"):
+        return "reset", 0
+    if name in ("test_mode", "scan_en"):
+        return "test", 0
+    return "control", 0
+
+
 def edge_of(location, die):
     x, y = location
     distances = {
@@ -83,14 +106,28 @@ def main():
     rows.sort(key=order)
     with open(args.output, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um"])
+        writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um", "group", "bit"])
         for row in rows:
             x, y = row["location"]
+            group, bit = group_of(row["port"])
             writer.writerow([row["port"], row["direction"], row["edge"], row["layer"],
-                             f"{x / units:.3f}", f"{y / units:.3f}"])
+                             f"{x / units:.3f}", f"{y / units:.3f}", group, bit])
 
     counts = {edge: sum(row["edge"] == edge for row in rows) for edge in EDGE_ORDER}
     print(f"{len(rows)} signal pins: " + ", ".join(f"{edge} {counts[edge]}" for edge in EDGE_ORDER))
+
+    # Runs of one group along each edge, in the order of the table.
+    runs = []
+    for row in rows:
+        group = group_of(row["port"])[0]
+        if runs and runs[-1][0] == row["edge"] and runs[-1][1] == group:
+            runs[-1][2].append(row)
+        else:
+            runs.append((row["edge"], group, [row]))
+    for edge, group, members in runs:
+        first, last = members[0], members[-1]
+        print(f"{edge} {group}: {len(members)} pins, {first['port']} to {last['port']}, "
+              f"y {first['location'][1] / units:.3f} to {last['location'][1] / units:.3f} um")
 
 
 if __name__ == "__main__":

@@ -25,6 +25,10 @@ VIEWS_RUN = env -u SCAN_EN_FREE VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYO
 .PHONY: views check-views
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
+# The layout tool writes its own name and version on the first line of every file. The LEF and Liberty views are
+# committed, so that line is replaced by the command that made the view, and the version stays in the tool notes.
+views_stamp = sed -i -e '1{/generated-by:/d}' $(1) && sed -i -e '1i $(2)' $(1)
+
 # LAYOUT COPY
 
 # The flow may rewrite its results at any time. The final files are copied together and compared with the
@@ -75,8 +79,9 @@ $(VIEWS_DIR)/pec_%.sdc: constraints/pec_%.sdc
 
 # ABSTRACT AND NETLIST
 
-$(VIEWS_DIR)/pec.lef $(VIEWS_DIR)/pec.v &: $(VIEWS_WORK)/layout/copied flow/views.tcl
+$(VIEWS_DIR)/pec.lef $(VIEWS_DIR)/pec.v &: $(VIEWS_WORK)/layout/copied flow/views.tcl scripts/views.mk
 	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	$(call views_stamp,$(VIEWS_DIR)/pec.lef,# generated-by: make views (write_abstract_lef on 6_final.odb))
 
 $(VIEWS_DIR)/pec.gds: $(VIEWS_WORK)/layout/copied
 	cp $(VIEWS_WORK)/layout/6_final.gds $@
@@ -96,9 +101,11 @@ $(VIEWS_DIR)/pec_%.spef: $(VIEWS_WORK)/layout/copied flow/views.tcl
 
 define views_model
 $(VIEWS_DIR)/pec_$(1)_$(2).lib: export VIEWS_LIBS = $(call views_libs,$(2))
-$(VIEWS_DIR)/pec_$(1)_$(2).lib: $(VIEWS_DIR)/pec_$(2).spef $(VIEWS_WORK)/pec_$(1)_model.sdc $(call views_libs,$(2))
+$(VIEWS_DIR)/pec_$(1)_$(2).lib: $(VIEWS_DIR)/pec_$(2).spef $(VIEWS_WORK)/pec_$(1)_model.sdc $(call views_libs,$(2)) \
+  flow/views.tcl scripts/views.mk
 	VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_WORK)/pec_$(1)_model.sdc \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+	$$(call views_stamp,$$@,/* generated-by: make views (write_timing_model for $(1) at $(2)) */)
 endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
