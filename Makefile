@@ -165,7 +165,8 @@ check:
 
 # The sign-off command, then the project's own checks of what it does not measure. Every step runs, and the
 # target fails if any of them failed.
-OWN_CHECKS := check-latency check-reset-x check-postroute check-vt-mix check-floorplan-final trunk_report check-views
+OWN_CHECKS := check-latency check-reset-x check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
+  check-models
 
 signoff: $(STAGE_DIR)/gds.done
 	status=0; \
@@ -185,6 +186,7 @@ check-floorplan-final: $(STAGE_DIR)/gds.done
 # HAND-OFF VIEWS
 
 include scripts/views.mk
+include scripts/model_check.mk
 
 # CONTINUOUS INTEGRATION
 
