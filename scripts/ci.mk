@@ -136,3 +136,17 @@ ci-early: $(PLACED_DEF)
 
 ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# STAGE TIMING
+
+# Worst setup slack into each pipeline stage of the placed design at SS, from the functional constraints with
+# placement parasitics. The stages that the latency work merged (INL address, edge word) are among them.
+STAGE_TIMING_OUT ?= build/stage_timing.txt
+
+.PHONY: stage-timing
+stage-timing: $(PLACED_DEF) $(CI_DIR)/flow.sh
+	source $(CI_DIR)/flow.sh && STAGE_DEF=$(PLACED_DEF) STAGE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl > $(STAGE_TIMING_OUT).log 2>&1 \
+	  || { tail -20 $(STAGE_TIMING_OUT).log; exit 1; }
+	grep -E '^(stage|FAIL|STAGE)|^[a-z_]+ +-?[0-9]' $(STAGE_TIMING_OUT).log > $(STAGE_TIMING_OUT)
+	cat $(STAGE_TIMING_OUT)

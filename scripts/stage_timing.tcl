@@ -1,0 +1,77 @@
+# DESIGN
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+suppress_message STA 1212
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(STAGE_DEF)
+read_sdc $::env(STAGE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# STAGES
+# Each stage is the set of data pins that its registers or table inputs present. A stage that matches no pin
+# fails the report, so that a renamed register cannot drop out of it.
+set stages {
+  coefficients        {u_farrow_coef.phase_* u_farrow_coef.amplitude_*}
+  phase_c2_mu         {g_lane*.u_lane.g_step*.u_phase_step.u_horner.c2_mu_*}
+  phase_u             {g_lane*.u_lane.g_step*.u_phase_step.u_horner.u\\[*}
+  phase_u_mu          {g_lane*.u_lane.g_step*.u_phase_step.u_horner.u_mu_*}
+  phase_sum           {g_lane*.u_lane.g_step*.u_phase_step.u_horner.y\\[*}
+  center_move         {g_lane*.u_lane.g_step*.u_phase_step.mu_out*}
+  amplitude           {g_lane*.u_lane.u_amplitude.u_horner.*}
+  width_address       {g_lane*.u_lane.u_width_map.u_table.u_macro/addr_in*}
+  width_read          {g_lane*.u_lane.u_width_map.slope* g_lane*.u_lane.u_width_map.value\\[*}
+  width_product       {g_lane*.u_lane.u_width_map.product_* g_lane*.u_lane.u_width_map.value_product*}
+  width               {g_lane*.u_lane.u_width_map.width*}
+  inl_address         {g_lane*.u_lane.u_inl_*.u_table.u_macro/addr_in*}
+  inl_position        {g_lane*.u_lane.u_inl_*.position_read* g_lane*.u_lane.empty_delay*}
+  inl_read            {g_lane*.u_lane.u_inl_*.slope* g_lane*.u_lane.u_inl_*.value\\[*}
+  inl_product         {g_lane*.u_lane.u_inl_*.product_* g_lane*.u_lane.u_inl_*.value_product*}
+  edge_word           {u_output.edge_*}
+}
+
+set failures 0
+puts [format "%-16s %10s  %s" stage "slack ps" "worst path"]
+foreach {stage patterns} $stages {
+  set pins {}
+  foreach pattern $patterns {
+    if { [string first / $pattern] < 0 } {
+      append pattern /*
+    }
+    foreach pin [get_pins -quiet $pattern] {
+      set direction [get_property $pin direction]
+      if { $direction == "input" && ![get_property $pin is_clock] } {
+        lappend pins $pin
+      }
+    }
+  }
+  if { [llength $pins] == 0 } {
+    puts "FAIL  $stage: no data pin matches $patterns"
+    incr failures
+    continue
+  }
+  set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  if { [llength $path] == 0 } {
+    puts "FAIL  $stage: no timed path reaches its [llength $pins] pins"
+    incr failures
+    continue
+  }
+  set slack [get_property $path slack]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts [format "%-16s %10.1f  %s -> %s" $stage $slack $from $to]
+  if { $slack < 0 } {
+    incr failures
+  }
+}
+
+if { $failures > 0 } {
+  puts "STAGE TIMING FAIL: $failures stages"
+  exit 1
+}
+puts "STAGE TIMING PASS"
