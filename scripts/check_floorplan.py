@@ -210,6 +210,21 @@ def main():
                 return (instance, pin)
         return None
 
+    # Repair and hold buffers can stand anywhere along a net, so the logic that drives an input is found by
+    # following buffers and inverters back to the first other cell or port.
+    def logic_driver_of(net):
+        for _ in range(64):
+            source = driver_of(net)
+            if not source or source[0] == "PIN":
+                return source
+            master = components[source[0]]["master"]
+            if not PASS_THROUGH.match(master):
+                return source
+            net = connections.get(source[0], {}).get("A")
+            if net is None:
+                return source
+        return None
+
     def output_net(instance):
         master = masters[components[instance]["master"]]
         for pin, net in connections.get(instance, {}).items():
@@ -295,7 +310,7 @@ def main():
         for pin, net in connections.get(name, {}).items():
             if master["pins"].get(pin, {}).get("direction") != "INPUT" or pin == "clk":
                 continue
-            source = driver_of(net)
+            source = logic_driver_of(net)
             if source and source[0] != "PIN" and components[source[0]]["location"]:
                 drivers.append(box(source[0]))
         if not drivers:
