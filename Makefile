@@ -164,11 +164,11 @@ check:
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
 # The sign-off command, then the project's own checks of what it does not measure. Every step runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. The views are built first, because sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
-signoff: $(STAGE_DIR)/gds.done
+signoff: $(STAGE_DIR)/gds.done views
 	status=0; \
 	signoff run signoff/pec.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

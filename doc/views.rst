@@ -5,8 +5,14 @@ pec hand-off views
 ``pec`` is handed to chip integration as a hard block with an abstract, a
 netlist, parasitics, timing models, constraints and the layout. We make all of
 them from the routed database of the flow with ``make views``, into
-``build/views/``, and check them with ``make check-views``. The recipes are in
-``scripts/views.mk``. The layout tool is the flow's own (``OPENROAD_EXE``).
+``build/views/``, and check them with ``make check-views`` and ``make
+check-models``. The recipes are in ``scripts/views.mk``. The views are written
+by the flow's layout tool (``OPENROAD_EXE``) with OpenROAD's commands, one
+session for each view.
+
+The abstract, the six timing models and the pin order are also committed under
+``views/``, so that an integrator can take them without running the flow. The
+constraints are those of ``constraints/``.
 
 
 Views
@@ -22,8 +28,9 @@ Views
    * - Abstract
      - ``pec.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``.
-       Signal pins are on M4 and the supply pins VDD and VSS on M9. Every
-       layer in use is obstructed over the block.
+       Signal pins are on M4 and the supply pins VDD and VSS on M9 (13
+       straps of 1.6 um each, 10.8 um apart). Every layer in use is
+       obstructed over the block.
    * - Netlist
      - ``pec.v``
      - ``write_verilog`` on ``6_final.odb``, with the fill, decap and tap
@@ -45,12 +52,65 @@ Views
      - Copy of ``6_final.gds``.
    * - Pin order
      - ``pec_pins.csv``
-     - ``scripts/pin_order.py`` from ``6_final.def``.
+     - ``scripts/pin_order.py`` from ``6_final.def``. One row for each
+       signal pin, north to south on each edge, with its layer, position,
+       group and bit. The groups of the east edge are each lane's falling
+       code, rising code and suppress bit, lane 0 at the north. Those of the
+       west edge are stream, scan, clock, reset, control and test.
 
 The flow can be rerun while views are made, so its final ODB, DEF and GDS are
 first copied to ``build/views/work/layout/`` and compared with the originals.
 A copy taken during a rerun stops the make, and it must be run again. Every
-view is then made from that copy.
+view is then made from that copy. ``VIEWS_SOURCE`` names another folder of
+final files and ``VIEWS_DIR`` another output folder, for views of a copy of a
+database.
+
+The layout tool writes its own name and version on the first line of every
+file. In the LEF and the Liberty files the recipe replaces that line by the
+command that made the view, for example ``generated-by: make views
+(write_timing_model for func at SS)``. The tool and its version are given in
+the tool notes.
+
+
+Committed views
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File in ``views/``
+     - Generator
+   * - ``pec.lef``
+     - ``write_abstract_lef``, through ``make views``
+   * - ``pec_func_SS.lib`` to ``pec_shift_FF.lib`` (six)
+     - ``write_timing_model``, one session for each mode and corner, through
+       ``make views``
+   * - ``pec_pins.csv``
+     - ``scripts/pin_order.py``, through ``make views``
+
+These files are generated and are never edited by hand.
+``make views-commit`` runs ``make views``, ``check-views`` and
+``check-models``, and copies the eight files into ``views/`` only when all of
+them pass. After a new routed database, that one command refreshes them, and
+the changed files are committed with the database's commit named in the
+message.
+
+Sign-off holds each committed file to the one just built: a ``[[rebuilt]]``
+entry for each in ``signoff/pec.toml`` compares ``views/`` with
+``build/views/`` (``-D views=FOLDER`` points it at another build). The LEF and
+the pin order must be equal, and the Liberty figures must agree within 1% or
+0.5 ps. ``make views`` must therefore run ahead of sign-off.
+
+The GDS, the SPEF files and the netlist are never committed. They are rebuilt
+by ``make views``, which needs the routed database, and the layout stages
+rebuild that database from the committed RTL, constraints and flow scripts
+(``make gds``).
+
+The committed views were made by ``make views-commit`` at commit 3da0398 from
+the signed-off database of commit a95f505 (RTL 9f0deb9). They stand for that
+database and must be refreshed from the final one, after which the
+``[[rebuilt]]`` entries hold them to it.
 
 
 Corners and modes
@@ -121,7 +181,8 @@ of the following:
 - a port that is not a PIN of the LEF, a PIN without a shape on the port's DEF
   layer, a PIN that is not a port, a SIZE other than the die, or no OBS
 - a port missing from the netlist, or a fill, decap or tap instance in it
-- a port missing from the pin table
+- a port missing from the pin table, or an east edge out of the order above
+- a supply PIN with a shape off M9
 - a Liberty file that OpenSTA reads with an error or warning, a port missing
   from its cell, or an SDC clock of the mode that is not a clock pin
 - a mode whose worst clock-to-output or clock insertion is not ordered
@@ -134,7 +195,8 @@ of the following:
 ``make check-views-fault`` removes the PIN tx_on from a copy of the LEF and
 expects the check to fail with that port named.
 
-On the current flow results the check passed with these figures:
+On the views of the signed-off database of commit a95f505, made at commit
+3da0398, the check passed with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -145,25 +207,61 @@ On the current flow results the check passed with these figures:
      - TT
      - FF
    * - func clock-to-output
-     - 748.3 ps
-     - 505.4 ps
-     - 372.5 ps
+     - 727.5 ps
+     - 502.4 ps
+     - 390.1 ps
    * - func clock insertion
-     - 245.4 ps
-     - 186.9 ps
-     - 155.4 ps
+     - 274.2 ps
+     - 203.9 ps
+     - 165.9 ps
    * - shift clock-to-output
-     - 819.4 ps
-     - 556.5 ps
-     - 407.0 ps
+     - 798.7 ps
+     - 553.5 ps
+     - 424.6 ps
    * - shift clock insertion
-     - 316.3 ps
-     - 238.1 ps
-     - 189.8 ps
+     - 343.7 ps
+     - 254.3 ps
+     - 199.7 ps
 
-Not checked here:
+The worst figures lie at the largest slew and load of each table.
 
-- the models against flat timing of the block at a top
+
+Models against the flat block
+=============================
+
+``make check-models`` times the port paths of the block in OpenSTA twice for
+each mode at SS and FF: flat, from the netlist and the SPEF of the views, and
+through the Liberty model, as the only instance of a top. Both sides read the
+mode's SDC without driving cells and port budgets. Every port is timed against
+the clock at the port with no external delay, at a clock slew of 20 ps, a data
+slew of 40 ps and the SDC's 5 fF load. The figures are the ones that
+``write_timing_model`` puts in its arcs:
+
+- setup and hold of each stream input and of tx_on, that is the data arrival
+  less the capture clock's latency plus the register's setup or hold time,
+  the worst over every register that the port reaches
+- the latest and the earliest clock-to-output of each edge word bit and of
+  s_axis_tready
+
+``scripts/model_ports.tcl`` writes one table for each side and
+``scripts/model_check.py`` compares them. The check fails when a figure
+differs by more than 2 ps (a quarter of the hold uncertainty), when an arc is
+found on one side only, or when a table is missing. ``make
+check-models-fault`` adds 20 ps to tx_on's setup arc in a copy of the func SS
+model and expects the check to name that port. The result on the views above
+is kept in the run record of the model check (largest difference 0.63 ps).
+
+The models' clock-to-output arcs carry no derate. A top applies
+its own 5% to them as to any cell, which is how the check reads them. Their
+setup and hold arcs already carry the block's derates and the top does not
+derate constraints.
+
+
+Not checked
+===========
+
+- the models at other slews and loads than the ones above, and the scan
+  ports, the resets, test_mode and scan_en
 - the LEF pins against the GDS, and the GDS against the design rules
 - the netlist against the RTL, which is the equivalence step's job
 - a model written with several corners loaded, so the hazard above was not

@@ -126,3 +126,16 @@ check-views-fault: views
 	awk '/^ *PIN tx_on$$/ { skip = 1 } !skip { print } /^ *END tx_on$$/ { skip = 0 }' $(VIEWS_DIR)/pec.lef > $(VIEWS_FAULT)/pec.lef
 	! python3 scripts/check_views.py --views $(VIEWS_FAULT) --def $(VIEWS_DEF) > $(VIEWS_FAULT)/check.log
 	grep -x 'FAIL: $(VIEWS_FAULT)/pec.lef: port tx_on is not a PIN' $(VIEWS_FAULT)/check.log
+
+# COMMITTED VIEWS
+
+# The abstract, the timing models and the pin table are what an integrator takes without running the flow, so
+# they are committed under views/. They are copied only once the views and the models have passed their checks,
+# and sign-off holds each committed file to the one just built here.
+VIEWS_COMMITTED := pec.lef pec_pins.csv \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),pec_$(mode)_$(corner).lib))
+
+.PHONY: views-commit
+views-commit: check-views check-models
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/

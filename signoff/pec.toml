@@ -5,10 +5,11 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_dfe"]]
 
 # A run can be pointed at a copy of the layout (-D layout=FOLDER -D synth=FOLDER), so that the flow may go
-# on while sign-off reads a fixed database.
+# on while sign-off reads a fixed database, and at views built from it (-D views=FOLDER).
 [vars]
 layout = "build/flow/results/asap7/pec/base"
 synth = "build/synth"
+views = "build/views"
 
 [files]
 synth = "$synth/pec.v"
@@ -33,6 +34,42 @@ sdc = ["constraints/pec_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+
+# The committed abstract, timing models and pin table must equal the ones that make views builds from the
+# routed database (make views-commit copies them).
+[[rebuilt]]
+committed = "views/pec.lef"
+built = "$views/pec.lef"
+
+[[rebuilt]]
+committed = "views/pec_pins.csv"
+built = "$views/pec_pins.csv"
+
+[[rebuilt]]
+committed = "views/pec_func_SS.lib"
+built = "$views/pec_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/pec_func_TT.lib"
+built = "$views/pec_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/pec_func_FF.lib"
+built = "$views/pec_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/pec_shift_SS.lib"
+built = "$views/pec_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/pec_shift_TT.lib"
+built = "$views/pec_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/pec_shift_FF.lib"
+built = "$views/pec_shift_FF.lib"
 
 # SCAN
 
