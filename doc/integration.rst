@@ -2,75 +2,156 @@
 pec integration notes
 =======================
 
-``pec`` is a hard block in ASAP7, placed once in each of the four transmit
-chains of the radio SoC. It abuts the DFE on its west edge and the converter
-array on its east edge. The outline is 149.094 x 107.730 um and was fixed at
-RTL freeze. The ports and their behaviour are given in *pec interface*.
+``pec`` is the RF-PWM edge calculator of one transmit chain, a hard block in
+ASAP7 with its own clock tree, nine SRAMs and 16 scan chains. The radio SoC
+places four copies, one in each transmit chain, each between the chain's DFE
+on its west edge and the chain's converter array on its east edge. The ports
+and their behaviour are specified in *pec interface*, and the views handed
+over are described in *pec hand-off views*. The abstract, the six timing
+models and the pin order are committed under ``views/``, and ``make views``
+rebuilds the GDS, the netlist and the SPEF from the routed database.
+
+Figures come from three sources, each named where it is used:
+
+- the specification and the interface document at the current commit
+  (latency, drain, reset lengths, windows)
+- the signed-off run of commit a95f505 (RTL 9f0deb9, 45,268 cells), which is
+  the last routed database: trunk report, power, IR drop, scan chains
+- ``make views`` and ``make check-models`` at commit 3da0398 on that database:
+  pin positions, clock insertion and port arcs of the timing models
+
+The RTL has changed since a95f505 (two pipeline stages removed), and the
+layout is being rebuilt from it. Every figure that was measured on the a95f505
+database must be refreshed from the final signed-off run. They are marked
+*(a95f505)*.
 
 
-Hand-off views
-==============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - View
-     - Content
-   * - GDS
-     - Merged layout of the block with the kit cells and the SRAM macros.
-   * - LEF
-     - Abstract with signal pins on M4 and supply pins on M9.
-   * - Liberty
-     - One timing model per mode (``func``, ``shift``) and corner (SS, TT,
-       FF). Figures through the SRAMs rest on their typical-only Liberty and
-       are estimates.
-   * - Netlist
-     - Final Verilog netlist with scan inserted.
-   * - SPEF
-     - Parasitics extracted from the routed database, per corner.
-   * - SDC
-     - ``constraints/pec_func.sdc`` and ``constraints/pec_shift.sdc``, in ps
-       and fF.
-
-All views are rebuilt from a clean checkout by the Makefile (``make views``). How each one is made and checked is given in *pec hand-off views*.
-
-
-Pins
-====
+Placement
+=========
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 34 66
 
-   * - Edge
-     - Order
-   * - West
-     - Clocks (clk_core, clk_dfe, scan_clk) in the middle. Then the stream
-       (s_axis_*), the control ports (rst_core_n, rst_dfe_n, tx_on,
-       test_mode) and the scan ports (scan_en, scan_in, scan_out) toward the
-       corners.
-   * - East
-     - edge_code and edge_suppress in lane order, lane 0 at the north, lane 2
-       at the south, each lane's pins beside its band.
+   * - Item
+     - Value
+   * - Die
+     - 149.094 x 107.730 um, fixed at RTL freeze, long side east-west
+   * - Core
+     - 144.774 x 103.410 um, 2.160 um inside every die edge
+   * - West edge
+     - 107 signal pins on M4: stream, clocks, resets, tx_on, test and scan
+   * - East edge
+     - 75 signal pins on M4: the edge word
+   * - North and south edges
+     - No pins
+   * - Supplies
+     - VDD and VSS on M9, 13 vertical straps each
+   * - Signal layers
+     - M1 to M7 inside the block. M8 and M9 carry its power mesh
 
-Exact pin positions are in the LEF. Every port is timed with a BUFx4_ASAP7_75t_R
-driver (BUFx8_ASAP7_75t_R for the clocks) and a 5 fF load.
+Each signal pin is a 0.096 x 0.024 um M4 shape on the die edge, on the M4
+track grid. The exact positions are in the LEF and in ``views/pec_pins.csv``,
+north to south on each edge *(a95f505)*.
+
+**Abutment.** The DFE abuts the west edge and the converter array the east
+edge. Their pins must face pec's at the same heights, or the top must leave a
+channel on that edge for the router. The stream pins take the outer parts of
+the west edge (s_axis_tdata[63:32] from y = 104.604 down to 74.940 um,
+s_axis_tdata[31:0] from 32.796 down to 3.132 um), the clock, reset and
+control pins its middle (y = 49.1 to 58.7 um), and the scan pins lie between
+them. The edge word spans the whole
+east edge, one lane to a third of it (see Edge word).
+
+**Keep-outs.** The LEF obstructs every layer from M1 to M9 over the whole
+outline. The top places no cell inside the outline and routes no wire over it,
+and it meets the block on M9 only at the supply straps. No halo is needed
+around the outline for the block's sake, since its cells keep 2.16 um from
+every edge.
+
+**Four copies.** Each copy sits in its own transmit chain, with the west edge
+toward the DFE. A copy may be placed as drawn (R0) or flipped north to south
+(MX). MX reverses the order of the pins along both edges, so the DFE and the
+converter array of that chain must follow it, and it leaves the supply straps
+at the same x. MY and R180 put the stream on the east edge and cannot be used.
+The north and south edges carry no pins, so copies may stand in a column.
 
 
 Clocks
 ======
 
-* clk_core (1228.8 MHz) and clk_dfe (614.4 MHz) come from the same generator
-  and must be edge-aligned at the ports, every rising edge of clk_dfe
-  coinciding with a rising edge of clk_core. The block does not divide
-  clk_core, so the phase of clk_dfe is set outside it.
-* Paths between clk_dfe and clk_core are timed both ways. A phase error
-  between the two at the ports comes straight out of those paths.
-* scan_clk (100 MHz) is asynchronous to both and replaces them through the
-  root muxes when test_mode is 1.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
 
-.. list-table:: Port budgets in func
+   * - Port
+     - Frequency
+     - Pin (y, west edge)
+     - Source
+   * - clk_core
+     - 1228.8 MHz
+     - 53.868 um
+     - Clock generator
+   * - clk_dfe
+     - 614.4 MHz
+     - 54.828 um
+     - Same generator, edge-aligned with clk_core at the ports
+   * - scan_clk
+     - 100 MHz
+     - 52.908 um
+     - Test controller, asynchronous to both
+
+clk_core and clk_dfe must be edge-aligned at pec's ports: every rising edge of
+clk_dfe coincides with a rising edge of clk_core. The block does not divide
+clk_core, so the phase of clk_dfe is set outside it. Paths between the two
+clocks are timed both ways with no exception, so a phase error between them
+at the ports is taken straight out of those paths. When test_mode is 1,
+scan_clk replaces both clocks at the root muxes (``u_clock_mux_core`` and
+``u_clock_mux_dfe``) beside the clock pins.
+
+**Insertion delay for the SoC tree.** The block's tree delivers each clock
+from its port to the registers in the times below, taken from the clock-tree
+arcs of the timing models at a clock slew of 20 ps *(a95f505, make views at
+3da0398)*. The models carry no derate on these arcs. With the 5% late derate
+the SS maximum of clk_core becomes 273.0 ps, which the trunk report of the
+signed-off run gives as 273.1 ps.
+
+.. list-table:: Insertion delay, port to registers (ps, min / max)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (func)
+     - 211.9 / 260.0
+     - 163.0 / 195.2
+     - 136.8 / 159.9
+   * - clk_dfe (func)
+     - 233.2 / 245.3
+     - 173.5 / 182.9
+     - 140.6 / 148.4
+   * - scan_clk (shift)
+     - 243.9 / 292.2
+     - 186.1 / 218.4
+     - 154.4 / 177.3
+
+The port registers (tx_on, stream, edge word and the chain ends) lie close to
+the mean. In the signed-off run's trunk report they arrive at 254.8 to 257.4
+ps (input region) and 249.4 to 251.4 ps (output region) at SS, and at 158.0 to
+162.2 ps at FF, all within 8.2 ps of the mean *(a95f505)*.
+
+The port budgets of the block's SDC are taken against the mean clock arrival
+at its port registers, not against the clock at its port. The SoC tree must
+therefore deliver clk_core and clk_dfe to pec's pins earlier than to the DFE's
+launching registers and the converter array's capturing registers, by the
+block's insertion at the port registers. The models express the same thing
+against the pin. Timed against the clock at pec's pin, the stream needs up to
+155.9 ps of hold at SS and 102.3 ps at FF, and the edge word leaves at most
+423.2 ps after the edge at SS *(a95f505, make check-models at 3da0398)*.
+
+.. list-table:: Port budgets in func (against the mean arrival at the port registers)
    :header-rows: 1
    :widths: 36 16 48
 
@@ -91,134 +172,249 @@ Clocks
      - output 370 ps
    * - Other ports
      - clk_core
-     - half a core cycle
+     - 407 ps, half a core cycle
 
-In ``shift`` every port has 40% of the scan period.
+In ``shift`` every port has 40% of the scan period against scan_clk.
+
+.. list-table:: Port arcs of the timing models at SS and FF, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, worst over the ports
+     - SS
+     - FF
+   * - Stream setup / hold
+     - -16.2 / 155.9
+     - -32.5 / 102.3
+   * - tx_on setup / hold
+     - -27.6 / 114.3
+     - -40.8 / 92.6
+   * - Edge word clock-to-output, latest / earliest
+     - 423.2 / 340.9
+     - 240.5 / 199.0
+   * - s_axis_tready clock-to-output, latest / earliest
+     - 442.1 / 372.5
+     - 238.6 / 206.1
+
+These are timed with the top's 5% derate on the model, a clock slew of 20 ps,
+a data slew of 40 ps and a load of 5 fF *(a95f505, make check-models at
+3da0398)*. The models agree with the flat block within 0.63 ps on every port
+path. They leave out the block's internal register paths, which sign-off
+times on the block, and their figures near the SRAMs rest on the SRAMs'
+typical-only views with a 10% derate.
 
 
 Resets
 ======
 
-* rst_core_n and rst_dfe_n are asynchronous and active low. They may be
-  asserted and released independently and at any time.
-* Each must be held for at least 4 clk_dfe cycles (8 clk_core cycles,
-  6.51 ns), with both clocks running.
-* While either is in reset, s_axis_tready is low, so the DFE need not stop
-  offering beats.
-* The width-map and INL tables are not reset. They must be written after
-  power-up, with tx_on low, before the first burst.
-* In test_mode the synchronizers are bypassed and the reset ports act
-  directly.
+rst_core_n and rst_dfe_n are asynchronous and active low. Each is synchronized
+by two flops in its own domain, and they may be asserted and released
+independently, overlapping in any way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Minimum length of each reset
+     - 4 clk_dfe cycles (8 core cycles, 6.51 ns), with both clocks running
+   * - s_axis_tready during a reset
+     - Low while either domain is in reset
+   * - s_axis_tready falls
+     - At the first clk_dfe edge after either synchronized request, before
+       either functional reset acts
+   * - s_axis_tready rises
+     - At the first clk_dfe edge after both domains have released their
+       functional resets
+   * - After a core reset
+     - Transmit state OFF, LANE_ENABLE = 3'b111, edge_code = 0,
+       edge_suppress = 3'b111
+   * - Not reset
+     - The width-map and INL tables
+
+The DFE may keep offering beats during a reset, because none is accepted while
+TREADY is low. A beat accepted at the edge where TREADY falls is captured for
+a DFE-only reset. For a core reset a sample beat accepted there is lost, and a
+configuration beat accepted there may or may not be written. The tables must
+be written after power-up, with tx_on low, before the first burst. In
+test_mode the synchronizers are bypassed and the reset ports act directly.
+These figures are those of *pec specification*, section Resets, and *pec
+interface*, section Resets.
 
 
-Converter array
+Transmit window
 ===============
 
-Each lane drives two converters, lane k's rising edge to converter 2k and its
-falling edge to converter 2k+1. Each code is a natural 12-bit position with
-the slot in bits [11:10] (0 previous, 1 own, 2 next, 3 never produced) and the
-fine code in bits [9:0], 1024 per carrier period. Codes saturate at 0x000 and
-0xBFF.
+tx_on comes from the radio timer on clk_core and is registered at the port.
+The transmit state follows it at the second core edge after tx_on changes at
+the port.
 
-* edge_suppress[k] = 1 means no pulse on lane k, and both of its codes are
-  0x000.
-* In a valid pulse the corrected codes of the two converters may cross, and
-  they are sent as they are.
-* This coding must be agreed with the converter array before RTL freeze.
+- The radio timer raises tx_on 16 core cycles before the DFE offers the first
+  sample beat.
+- A sustained burst needs a sample beat with TVALID high in every clk_dfe
+  cycle. A missing beat suppresses the five intervals whose window holds it.
+- When tx_on falls the block drains for DRAIN_CYCLES = 22 + 5 * ITERATIONS
+  core cycles (37 at the shipped ITERATIONS = 3), sends the words of the last
+  samples and then suppressed words, and goes to OFF. In OFF the edge word is
+  edge_code = 0 and edge_suppress = 3'b111, and the output clock gate is
+  closed.
+- tx_on rising during the drain returns to transmit without a flush.
+
+Configuration beats are written only in OFF. At the ports this gives the
+window below, where T is the first clk_core edge that samples tx_on high and
+L the last one that samples it high before it falls. c0 is the clk_dfe edge
+at which the beat is accepted.
+
+.. list-table:: Configuration write window at ITERATIONS = 3
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - tx_on at the port
+     - Written
+     - Discarded
+   * - rises at T
+     - c0 <= T
+     - c0 >= T + 1
+   * - falls after L
+     - c0 >= L + 39
+     - c0 <= L + 38
+
+In general the window reopens at L + DRAIN_CYCLES + 2. A discarded beat
+changes no table and no register. The figures come from *pec interface*,
+sections Transmit behaviour and Requests that meet, at the current commit.
+DRAIN_CYCLES follows the latency and must be confirmed on the final netlist.
+
+
+Edge word
+=========
+
+The edge word is 75 bits wide, registered in the block and driven to the
+converter array on every clk_core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Bits
+     - Converter
+     - East edge, north to south
+   * - edge_code[24k+23:24k+12]
+     - 2k+1 (falling edge of lane k)
+     - first in lane k's third, bit 11 first
+   * - edge_code[24k+11:24k]
+     - 2k (rising edge of lane k)
+     - next, bit 11 first
+   * - edge_suppress[k]
+     - both of lane k
+     - last in lane k's third
+
+Lane 0 takes the north third of the east edge (y = 104.268 down to 72.444 um),
+lane 1 the middle (69.756 to 37.932 um) and lane 2 the south (35.292 to 3.468
+um) *(a95f505, make views at 3da0398)*.
+
+Each code is a natural 12-bit position P = slot * 1024 + fine, with 1024 fine
+codes in a carrier period.
+
+.. list-table:: Slot codes
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits [11:10]
+     - Codes
+     - Meaning
+   * - 2'b00
+     - 0x000 to 0x3FF
+     - Previous carrier slot
+   * - 2'b01
+     - 0x400 to 0x7FF
+     - Own carrier slot of the lane
+   * - 2'b10
+     - 0x800 to 0xBFF
+     - Next carrier slot
+   * - 2'b11
+     - 0xC00 to 0xFFF
+     - Never produced
+
+Corrected codes saturate at 0x000 and 0xBFF. edge_suppress[k] = 1 means no
+pulse on lane k, and both of its codes are then 0x000. The codes of a valid
+pulse may cross, because each converter has its own INL table, and they are
+sent as they are.
+
+**Latency.** Counted from the clk_dfe edge at which the DFE launches a beat
+to the clk_core edge that loads the edge word of its sample, the latency at
+the shipped ITERATIONS = 3 is 33 core cycles for an even sample and 34 for an
+odd one (*pec specification*, section Pipeline and latency, at the current
+commit). The specification's limit is 34 cycles at the shipped setting. Words
+of consecutive intervals leave on consecutive core cycles, and the latency
+does not change across gaps. The signed-off database of a95f505 predates the
+change that removed two stages and has 35 and 36 cycles. The latency must be
+confirmed on the final netlist, and agreed with the converter array and with
+the DPD alignment, together with the slot codes above.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, chain i from scan_in[i] to scan_out[i], on the west edge
+   * - Lengths
+     - 554 or 555 flops on 15 chains, 71 on chain 8 (the clk_dfe registers)
+       *(a95f505)*
+   * - Flops
+     - 8,392, all in chains *(a95f505)*
+   * - Shift
+     - test_mode = 1, scan_en = 1, scan_clk at up to 100 MHz
+   * - Port timing in shift
+     - 40% of the scan period at every port, against scan_clk
+
+In shift test_mode selects scan_clk at both root muxes and bypasses the reset
+synchronizers, and scan_en holds every regional clock gate open. test_mode is
+static in func and must be 0 there, and scan_en must be 0. The clk_dfe
+registers form a chain of their own, so no chain crosses between the two
+trees. A full load takes 555 cycles, 5.55 us at 10 ns. The project's scan
+shift simulation passed through all 16 chains on the a95f505 database.
 
 
 Power
 =====
 
-The static IR drop within the block is limited to 3% per rail, taken with
-4 mW per fakeram7_256x32 and 1.5 mW per fakeram7_64x28. That is the block's
-share only. The drop of the chip's grid down to the block's M9 supply pins
-adds to it and must be budgeted at chip level. M8 and M9 over the block carry
-its power mesh, and signals stay on M1 to M7.
-
-
-Clock trunk report
-==================
-
-The figures come from the routed database of the signed-off run, measured by
-``scripts/trunk_report.py`` with extracted parasitics, one corner per session.
-The full report is ``runs/trunk_report.txt`` and is rebuilt by
-``make trunk_report``. Delays are the latest rising arrivals with the late
-derate.
-
-.. list-table:: Trunk report
+.. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 34 66
 
    * - Item
-     - Target
-     - SS
-     - TT
-     - FF
-   * - clk_core port to lane 0 gate
-     - 130 ps
-     - 106.7
-     - 81.3
-     - 68.3
-   * - clk_core port to lane 1 gate
-     - 130 ps
-     - 117.0
-     - 88.7
-     - 74.0
-   * - clk_core port to lane 2 gate
-     - 130 ps
-     - 106.9
-     - 81.6
-     - 68.5
-   * - clk_core port to output gate
-     - 130 ps
-     - 112.5
-     - 86.4
-     - 73.0
-   * - clk_core port to the ungated branch
-     - 130 ps
-     - 112.9
-     - 84.8
-     - 70.0
-   * - Tap spread
-     - 20 ps
-     - 10.3
-     - 7.4
-     - 5.7
-   * - Largest insertion
-     - 350 ps
-     - 273.1
-     - 204.9
-     - 168.0
-   * - clk_core skew across regions
-     - 80 ps
-     - 31.1
-     - 21.0
-     - 14.6
-   * - clk_dfe against clk_core at the unpack registers
-     - 40 ps
-     - -2.8
-     - -5.0
-     - -6.9
-   * - Port registers from the mean arrival
-     - 30 ps
-     - 8.2
-     - 4.9
-     - 4.0
+     - Value
+   * - Supplies
+     - VDD and VSS, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
+   * - Supply pins
+     - 13 straps for each rail on M9, 1.6 um wide, 10.8 um apart, from y =
+       2.151 to 105.579 um. VDD centres at x = 10.76 + 10.8 n um, VSS at
+       7.56 + 10.8 n um (n = 0 to 12)
+   * - Power at the workload, TT
+     - 70.5 mW, of which 43.7 mW in the SRAMs *(a95f505)*
+   * - Power at SS and FF
+     - Not run
+   * - Static IR drop in the block
+     - 2.81% on VDD (19.7 mV), 2.71% on VSS (18.9 mV) at TT, limit 3% per
+       rail *(a95f505)*
 
-Of the 8,392 flops, 7,968 (94.9%) are behind a regional gate.
+The power is the sign-off figure of the signed-off run, on the testbench's
+sustained workload in func at TT. Sign-off computes power at one corner only,
+so the power at SS and FF has not been measured. The IR drop was taken with
+the workload's power and ideal supplies at the 13 M9 straps of each rail.
 
+The 3% is the block's share only. The drop of the SoC's grid down to pec's
+M9 straps adds to it and must be budgeted at chip level, for each of the four
+copies. The top's M9 straps must land on pec's straps, at their pitch and x
+positions, or the top must feed them from above.
 
-Status
-======
-
-The block is signed off: ``signoff run`` gives SIGNOFF PASS on the routed
-database of commit a95f505 (RTL frozen at 9f0deb9). The outline is fixed at
-die 149.094 x 107.730 um and core 144.774 x 103.410 um. Two points need the
-integrator's attention:
-
-* At the chosen ITERATIONS = 3 the latency is 35 and 36 core cycles. The
-  specification states its limit of 34 at two iterations, where the block
-  measures 31.
-* The slot code values (0 previous, 1 own, 2 next) must be agreed with the
-  converter array.
+The SRAMs have a typical-only view. Their power (4 mW per 256x32 and 1.5 mW
+per 64x28 in the IR analysis), their timing (with a 10% derate) and so the
+power, the IR drop and the timing figures near them are estimates.
