@@ -107,8 +107,8 @@ by ``make views``, which needs the routed database, and the layout stages
 rebuild that database from the committed RTL, constraints and flow scripts
 (``make gds``).
 
-The committed views were made by ``make views-commit`` at commit 3da0398 from
-the signed-off database of commit a95f505 (RTL 9f0deb9). They stand for that
+The committed views were made by ``make views-commit`` with the recipes of
+commit 17e01a5, from the signed-off database of commit a95f505 (RTL 9f0deb9). They stand for that
 database and must be refreshed from the final one, after which the
 ``[[rebuilt]]`` entries hold them to it.
 

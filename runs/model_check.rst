@@ -12,7 +12,8 @@ views were made from a copy of the signed-off database of commit a95f505 (RTL
    make views-commit VIEWS_SOURCE=<copy of the a95f505 database> VIEWS_DIR=build/views_dev
    make check-models-fault VIEWS_SOURCE=<same> VIEWS_DIR=build/views_dev
 
-at commit 3da0398. views-commit runs make views, check-views and check-models
+with the scripts of commit 3da0398, which commit 17e01a5 left unchanged when it
+added views-commit. views-commit runs make views, check-views and check-models
 before it copies the small views into views/. OpenSTA ran with three threads.
 
 Method
