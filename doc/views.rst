@@ -100,7 +100,8 @@ Sign-off holds each committed file to the one just built: a ``[[rebuilt]]``
 entry for each in ``signoff/pec.toml`` compares ``views/`` with
 ``build/views/`` (``-D views=FOLDER`` points it at another build). The LEF and
 the pin order must be equal, and the Liberty figures must agree within 1% or
-0.5 ps. ``make views`` must therefore run ahead of sign-off.
+0.5 ps. ``make views`` must therefore run ahead of sign-off, as ``make
+signoff`` does.
 
 The GDS, the SPEF files and the netlist are never committed. They are rebuilt
 by ``make views``, which needs the routed database, and the layout stages
@@ -108,9 +109,9 @@ rebuild that database from the committed RTL, constraints and flow scripts
 (``make gds``).
 
 The committed views were made by ``make views-commit`` with the recipes of
-commit 17e01a5, from the signed-off database of commit a95f505 (RTL 9f0deb9). They stand for that
-database and must be refreshed from the final one, after which the
-``[[rebuilt]]`` entries hold them to it.
+commit 17e01a5, from the signed-off database of commit a95f505 (RTL 9f0deb9).
+They stand for that database and must be refreshed from the final one, after
+which the ``[[rebuilt]]`` entries hold them to it.
 
 
 Corners and modes

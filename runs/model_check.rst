@@ -100,6 +100,14 @@ The committed views were also compared with the views just built by
 still had the previous first line and columns, the LEF and the pin table
 failed, as expected.
 
+Rebuild from a clean checkout
+-----------------------------
+
+In a fresh clone of commit 3d24c34, the same ``make views-commit`` on the same
+copy of the database took 2 min 33 s and gave eight files equal to the
+committed ones, byte for byte (``git status`` clean), with check-views passing
+and the same largest difference of 0.63 ps.
+
 What the models leave out
 -------------------------
 
