@@ -137,8 +137,10 @@ signed-off run gives as 273.1 ps.
      - 186.1 / 218.4
      - 154.4 / 177.3
 
-The port registers (tx_on, stream, edge word and the chain ends) lie close to
-the mean. In the signed-off run's trunk report they arrive at 254.8 to 257.4
+The trunk report of the signed-off run (``make trunk_report``) gives the delay
+to each regional gate and the skew of each region at SS, TT and FF. The port
+registers (tx_on, stream, edge word and the chain ends) lie close to the
+mean. In the signed-off run's trunk report they arrive at 254.8 to 257.4
 ps (input region) and 249.4 to 251.4 ps (output region) at SS, and at 158.0 to
 162.2 ps at FF, all within 8.2 ps of the mean *(a95f505)*.
 
