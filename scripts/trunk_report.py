@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Clock trunk report of pec: tap delays, region insertion and skew, clk_dfe
-against clk_core and the gated share, at each corner, against the targets."""
+against clk_core, the gated share and the setup of the regional gate enables,
+at each corner, against the targets."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -12,24 +14,33 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 REGIONS = ["input", "lane0", "lane1", "lane2", "output"]
+GATES = ["lane0", "lane1", "lane2", "output"]
 CLOCK_CELL = re.compile(r"^(clock_|clkbuf_|u_clock_mux_|u_gate_)")
+
+
+def shown(path):
+    path = os.path.abspath(path)
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
 
 
 def measure(corner, args):
     environment = dict(os.environ)
     environment.update({
         "FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-        "TRUNK_CORNER": corner,
-        "TRUNK_DEF": os.path.abspath(args.def_file),
-        "TRUNK_SDC": os.path.abspath(args.sdc),
-        "TRUNK_SPEF": os.path.abspath(args.spef) if args.spef else "",
-        "TRUNK_WORK": args.work,
+        "CORNER": corner,
+        "CORNER_DEF": os.path.abspath(args.def_file),
+        "CORNER_SDC": os.path.abspath(args.sdc),
+        "CORNER_SPEF": os.path.abspath(os.path.join(args.parasitics, corner + ".spef")),
+        "CORNER_SIGNOFF": os.path.abspath(args.signoff),
+        "CORNER_WORK": os.path.abspath(args.work),
     })
     environment.pop("SCAN_EN_FREE", None)
-    command = [args.openroad, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "trunk_report.tcl")]
+    command = [args.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit",
+               os.path.join(HERE, "trunk_report.tcl")]
     result = subprocess.run(command, capture_output=True, text=True, env=environment, cwd=ROOT)
     figures = {}
     worst = ""
+    names = {}
     listing = None
     unannotated = {"full": [], "partial": []}
     for line in result.stdout.splitlines():
@@ -45,20 +56,35 @@ def measure(corner, args):
             unannotated[listing].append(line.strip())
         elif line.startswith("WORST_PORT_REGISTER"):
             worst = line.split(None, 1)[1] if len(words) > 1 else ""
+        elif len(words) == 3 and words[0] in ("ENABLE_WORST_FROM", "ENABLE_REGISTER"):
+            names[(words[0], words[1])] = words[2]
+        elif len(words) == 2 and words[0] in ("PARASITICS", "SIGNOFF"):
+            names[words[0]] = words[1]
         else:
             listing = None
     if result.returncode != 0 or "gated_flops" not in figures or "annotation_full" not in figures:
         tail = "\n".join((result.stdout + result.stderr).splitlines()[-15:])
         raise SystemExit("trunk_report: the %s session failed (exit %d)\n%s" % (corner, result.returncode, tail))
+    # Every gate's enable figures must be there, so that a lost section fails instead of reading as zero.
+    wanted = ["enable_%s_%s" % (gate, item) for gate in GATES
+              for item in ("slack_ps", "register_slack_ps", "gate_clock_ps", "register_clock_ps")]
+    wanted_names = [(kind, gate) for gate in GATES for kind in ("ENABLE_WORST_FROM", "ENABLE_REGISTER")]
+    lost = [name for name in wanted if name not in figures] + [" ".join(key) for key in wanted_names if key not in names]
+    if lost or "PARASITICS" not in names:
+        raise SystemExit("trunk_report: the %s session left out the enable paths or the parasitics: %s" % (
+            corner, ", ".join(lost) or "PARASITICS"))
     clock = [driver for driver in unannotated["full"] if CLOCK_CELL.match(driver)]
     partial = [driver for driver in unannotated["partial"] if CLOCK_CELL.match(driver)]
-    return figures, worst, clock, partial
+    return figures, worst, clock, partial, names
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build/flow/results/asap7/pec/base/6_final.def"))
-    parser.add_argument("--spef", help="parasitics to read in place of extraction (same for every corner)")
+    parser.add_argument("--parasitics", default=os.path.join(ROOT, "build/signoff/pec/parasitics"),
+                        help="folder of CORNER.spef, read where it exists and belongs to the layout")
+    parser.add_argument("--signoff", default=os.path.join(ROOT, "build/signoff/pec"),
+                        help="sign-off run whose parasitics count only if it read this layout")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/pec_func.sdc"))
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--openroad", default="openroad")
@@ -69,7 +95,8 @@ def main():
     parser.add_argument("--dfe-offset", type=float, default=40.0, help="clk_dfe against clk_core at the unpack registers, ps")
     parser.add_argument("--port-offset", type=float, default=30.0, help="port registers from their clock's mean, ps")
     parser.add_argument("--gated-min", type=float, default=0.85, help="share of flops behind regional gates")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build/trunk_report"), help="folder for extracted parasitics")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build/trunk_report"),
+                        help="folder for extracted parasitics and library copies")
     parser.add_argument("--out", help="also write the report here")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -79,7 +106,9 @@ def main():
     with ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
         results = dict(zip(args.corners, pool.map(lambda corner: measure(corner, args), args.corners)))
 
-    lines = ["Clock trunk of pec, %s" % os.path.relpath(args.def_file, ROOT),
+    with open(args.def_file, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    lines = ["Clock trunk of pec, %s (sha256 %s)" % (shown(args.def_file), digest[:12]),
              "Arrivals are the latest rising arrivals with the late derate, from the clk_core or clk_dfe port.", ""]
     misses = []
 
@@ -90,7 +119,8 @@ def main():
             misses.append("%s %s" % (corner, name))
 
     for corner in args.corners:
-        figures, worst, clock, partial = results[corner]
+        figures, worst, clock, partial, names = results[corner]
+        lines.append("%-4s parasitics %s" % (corner, shown(names["PARASITICS"])))
         judge(corner, "clock nets without parasitics", len(clock), "0", not clock, "")
         for driver in partial:
             lines.append("%-4s   clock net partly without parasitics (driver beside its load): %s" % (corner, driver))
@@ -118,6 +148,21 @@ def main():
         judge(corner, "port registers, worst from mean (%d)" % figures["port_registers"], port,
               "within %g" % args.port_offset, abs(port) <= args.port_offset)
         lines.append("%-4s   worst port register %s" % (corner, worst))
+        lines.append("")
+
+    lines.append("Regional gate enables: setup at the ICG's ENA pin in func. The core reset is ORed into every enable,")
+    lines.append("so the worst path can start at the reset register instead of the gate's own enable register.")
+    lines.append("")
+    for corner in args.corners:
+        figures, names = results[corner][0], results[corner][4]
+        for gate in GATES:
+            slack = figures["enable_%s_slack_ps" % gate]
+            judge(corner, "enable %s, worst setup slack at ENA" % gate, slack, ">= 0", slack >= 0)
+            lines.append("%-4s   worst from %s" % (corner, names[("ENABLE_WORST_FROM", gate)]))
+            lines.append("%-4s   from enable register %s: slack %.1f ps" % (
+                corner, names[("ENABLE_REGISTER", gate)], figures["enable_%s_register_slack_ps" % gate]))
+            lines.append("%-4s   clock arrival at the gate %.1f ps, at the enable register %.1f ps" % (
+                corner, figures["enable_%s_gate_clock_ps" % gate], figures["enable_%s_register_clock_ps" % gate]))
         lines.append("")
 
     figures = results[args.corners[0]][0]

@@ -1,38 +1,5 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(TRUNK_CORNER)
-
-# DESIGN
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x32 fakeram7_64x28} {
-  read_lef $platform/lef/$macro.lef
-}
-foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*] {
-    read_liberty $lib
-  }
-}
-foreach macro {fakeram7_256x32 fakeram7_64x28} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_def $::env(TRUNK_DEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(TRUNK_SDC)
-
-# The platform's layer and via resistances, as the flow's own extraction has them.
-source $platform/setRC.tcl
-if { [info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) != "" } {
-  read_spef $::env(TRUNK_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file join $::env(TRUNK_WORK) trunk_$corner.spef]
-  write_spef $spef
-  read_spef $spef
-}
+suppress_message STA 1212
+source [file join [file dirname [info script]] load_corner.tcl]
 report_parasitic_annotation -report_unannotated
 
 set block [ord::get_db_block]
@@ -230,4 +197,51 @@ foreach bterm [$block getBTerms] {
 figure port_registers $count
 figure port_offset_ps $worst
 puts "WORST_PORT_REGISTER $worst_name"
+
+# ENABLE PATHS
+# The enable register of a gate is the register in the fan-in of its ENA pin
+# that reaches no other gate. The core reset, ORed in at every gate, reaches
+# all four.
+set gates {lane0 u_gate_lane0.u_icg lane1 u_gate_lane1.u_icg lane2 u_gate_lane2.u_icg output u_gate_out.u_icg}
+foreach { region name } $gates {
+  set fanin($region) {}
+  foreach pin [get_fanin -to [get_pins $name/ENA] -startpoints_only -only_cells -flat] {
+    lappend fanin($region) [get_full_name $pin]
+  }
+}
+foreach { region name } $gates {
+  set own {}
+  foreach cell $fanin($region) {
+    set shared 0
+    foreach { other unused } $gates {
+      incr shared [expr { $other != $region && $cell in $fanin($other) }]
+    }
+    if { !$shared } {
+      lappend own $cell
+    }
+  }
+  if { [llength $own] != 1 } {
+    puts "ERROR gate $name has [llength $own] enable registers ($own)"
+    exit 1
+  }
+  set register [lindex $own 0]
+
+  # A path end is valid only until the next search, so its figures are taken at once.
+  set worst [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max] 0]
+  if { $worst == "" } {
+    puts "ERROR no setup path to $name/ENA"
+    exit 1
+  }
+  figure enable_${region}_slack_ps [get_property $worst slack]
+  puts "ENABLE_WORST_FROM $region [get_full_name [get_property $worst startpoint]]"
+  set path [lindex [find_timing_paths -from [get_cells $register] -to [get_pins $name/ENA] -path_delay max] 0]
+  if { $path == "" } {
+    puts "ERROR no setup path from $register to $name/ENA"
+    exit 1
+  }
+  figure enable_${region}_register_slack_ps [get_property $path slack]
+  puts "ENABLE_REGISTER $region $register"
+  figure enable_${region}_gate_clock_ps [get_property [get_pins $name/CLK] arrival_max_rise]
+  figure enable_${region}_register_clock_ps [get_property [get_pins $register/CLK] arrival_max_rise]
+}
 exit 0
