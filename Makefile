@@ -200,3 +200,4 @@ include flow/layout.mk
 
 include scripts/checks.mk
 include scripts/postroute.mk
+include scripts/records.mk
