@@ -94,6 +94,7 @@ A whole `make ci` took 291 s on eight cores in a fresh clone with an empty HOME 
 | `make check-models` | the timing models against the flat block's port timing at SS and FF |
 | `make views-commit` | views and both checks, then the LEF, the models and the pin order copied into `views/` |
 | `make trunk_report` | the clock trunk report at SS, TT and FF |
+| `make records` | routed and clock trunk pictures, worst setup and hold paths and the trunk report in `runs/` ([record](runs/records.rst)) |
 | `make check-latency check-reset-x` | latency at two iterations, four-state reset check |
 | `make check-postroute` | scan shift through every chain, IR drop per rail, routed layers and pin sides |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
