@@ -2,11 +2,13 @@
 
 .PHONY: check-latency check-reset-x
 
+# LATENCY_TOP names a copy of the top that stands in for rtl/pec.sv, to show the check failing.
 LATENCY_LIMIT ?= 34
 LATENCY_DIR ?= build/latency
+LATENCY_TOP ?=
 
 check-latency:
-	scripts/check_latency.sh --limit $(LATENCY_LIMIT) --out $(LATENCY_DIR)
+	scripts/check_latency.sh --limit $(LATENCY_LIMIT) --out $(LATENCY_DIR) $(addprefix --top ,$(LATENCY_TOP))
 
 # The simulator's command line is kept in tools/. RESET_X_REPLACE names copies of RTL files that stand in for the
 # originals.
