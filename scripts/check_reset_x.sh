@@ -1,5 +1,4 @@
 #!/bin/bash
-# Known control outputs from a four-state start through a minimum-length reset of both domains.
 set -euo pipefail
 
 out=build/reset_x
