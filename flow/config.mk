@@ -71,9 +71,7 @@ export CTS_ARGS = -clk_nets {clock_input clock_lane0 clock_lane1 clock_lane2 clo
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PEC_FLOW)/cts_repair.tcl
-# Hold is repaired 16 ps past zero: sign-off's extracted timing read hold up to 8 ps worse than the flow's
-# estimate after routing (runs/latency_pass.rst).
-export HOLD_SLACK_MARGIN = 16
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PEC_FLOW)/global_route_hold.tcl
@@ -82,6 +80,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # ECO
+# A hold ECO on the routed database, for the path that the flow's timing reads too well (eco_hold.tcl).
 export POST_DENSITY_FILL_TCL = $(PEC_FLOW)/eco_hold.tcl
 export PEC_FILL_CELLS = $(FILL_CELLS)
 

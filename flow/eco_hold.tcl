@@ -1,11 +1,30 @@
+source [file join [file dirname [info script]] modes.tcl]
+
 # HOLD ECO ON THE ROUTED DATABASE
 # The reset port's path into its synchronizer is timed against the mean arrival of the port registers, with a
-# window of about 35 ps between setup at SS and hold at FF. The flow's timing of that path reads hold about
-# 8 ps better and setup tighter than sign-off's extracted timing, so its hold repair stops short. One SLVT
-# buffer ahead of the first stage moves about 7 ps (FF) from setup to hold.
+# window of about 30 ps between its maximum delay and hold at FF. The flow's timing of that path read hold
+# 6 to 12 ps better than sign-off's extracted timing, and its repair stopped short. Where the flow's own hold
+# slack there is under the target, one SLVT buffer ahead of the first stage moves about 7 ps (FF) of the
+# window from the maximum delay to hold.
+set eco_target 20.0
 set eco_loads {
   u_reset_sync_core.stage1$_DFF_P_/D reset_core_hold
 }
+
+pec_load_modes -placement
+set eco_needed {}
+foreach { pin_name label } $eco_loads {
+  set path [find_timing_paths -to [get_pins $pin_name] -path_delay min -group_path_count 1]
+  set slack [get_property $path slack]
+  puts [format "ECO hold %s: %.1f ps in the flow's timing, target %.1f ps" $pin_name $slack $eco_target]
+  if { $slack < $eco_target } {
+    lappend eco_needed $pin_name $label
+  }
+}
+if { [llength $eco_needed] == 0 } {
+  return
+}
+set eco_loads $eco_needed
 
 remove_fillers
 global_route -start_incremental
