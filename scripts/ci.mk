@@ -148,5 +148,5 @@ stage-timing: $(PLACED_DEF) $(CI_DIR)/flow.sh
 	source $(CI_DIR)/flow.sh && STAGE_DEF=$(PLACED_DEF) STAGE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl > $(STAGE_TIMING_OUT).log 2>&1 \
 	  || { tail -20 $(STAGE_TIMING_OUT).log; exit 1; }
-	grep -E '^(stage|FAIL|STAGE)|^[a-z_]+ +-?[0-9]' $(STAGE_TIMING_OUT).log > $(STAGE_TIMING_OUT)
+	grep -E '^(stage|FAIL|STAGE)|^[a-z_0-9]+ +-?[0-9]' $(STAGE_TIMING_OUT).log > $(STAGE_TIMING_OUT)
 	cat $(STAGE_TIMING_OUT)
