@@ -1471,19 +1471,19 @@ MACRO pec
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  139.56 2.151 141.16 105.579 ;
-        RECT  128.76 2.151 130.36 105.579 ;
-        RECT  117.96 2.151 119.56 105.579 ;
-        RECT  107.16 2.151 108.76 105.579 ;
-        RECT  96.36 2.151 97.96 105.579 ;
-        RECT  85.56 2.151 87.16 105.579 ;
-        RECT  74.76 2.151 76.36 105.579 ;
-        RECT  63.96 2.151 65.56 105.579 ;
-        RECT  53.16 2.151 54.76 105.579 ;
-        RECT  42.36 2.151 43.96 105.579 ;
-        RECT  31.56 2.151 33.16 105.579 ;
-        RECT  20.76 2.151 22.36 105.579 ;
-        RECT  9.96 2.151 11.56 105.579 ;
+        RECT  139.76 2.151 141.76 105.579 ;
+        RECT  128.96 2.151 130.96 105.579 ;
+        RECT  118.16 2.151 120.16 105.579 ;
+        RECT  107.36 2.151 109.36 105.579 ;
+        RECT  96.56 2.151 98.56 105.579 ;
+        RECT  85.76 2.151 87.76 105.579 ;
+        RECT  74.96 2.151 76.96 105.579 ;
+        RECT  64.16 2.151 66.16 105.579 ;
+        RECT  53.36 2.151 55.36 105.579 ;
+        RECT  42.56 2.151 44.56 105.579 ;
+        RECT  31.76 2.151 33.76 105.579 ;
+        RECT  20.96 2.151 22.96 105.579 ;
+        RECT  10.16 2.151 12.16 105.579 ;
     END
   END VDD
   PIN VSS
@@ -1491,19 +1491,19 @@ MACRO pec
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  136.36 2.151 137.96 105.579 ;
-        RECT  125.56 2.151 127.16 105.579 ;
-        RECT  114.76 2.151 116.36 105.579 ;
-        RECT  103.96 2.151 105.56 105.579 ;
-        RECT  93.16 2.151 94.76 105.579 ;
-        RECT  82.36 2.151 83.96 105.579 ;
-        RECT  71.56 2.151 73.16 105.579 ;
-        RECT  60.76 2.151 62.36 105.579 ;
-        RECT  49.96 2.151 51.56 105.579 ;
-        RECT  39.16 2.151 40.76 105.579 ;
-        RECT  28.36 2.151 29.96 105.579 ;
-        RECT  17.56 2.151 19.16 105.579 ;
-        RECT  6.76 2.151 8.36 105.579 ;
+        RECT  136.16 2.151 138.16 105.76 ;
+        RECT  125.36 2.151 127.36 105.76 ;
+        RECT  114.56 2.151 116.56 105.76 ;
+        RECT  103.76 2.151 105.76 105.76 ;
+        RECT  92.96 2.151 94.96 105.76 ;
+        RECT  82.16 2.151 84.16 105.76 ;
+        RECT  71.36 2.151 73.36 105.76 ;
+        RECT  60.56 2.151 62.56 105.76 ;
+        RECT  49.76 2.151 51.76 105.76 ;
+        RECT  38.96 2.151 40.96 105.76 ;
+        RECT  28.16 2.151 30.16 105.76 ;
+        RECT  17.36 2.151 19.36 105.76 ;
+        RECT  6.56 2.151 8.56 105.76 ;
     END
   END VSS
   OBS
