@@ -350,6 +350,103 @@ def case_lanes():
     return config, to_beats(samples)
 
 
+# PARTIAL PRODUCTS OF THE PHASE STEPS
+# The Horner evaluation splits u * mu into u * mu[16:8] and u * mu[7:0] (a 28-bit signed register).
+LOW_PRODUCT_BITS = 28
+
+
+def phase_with_stuck_bit(coefficients, mu, bit):
+    """Phase at mu with one bit of the u * mu[7:0] partial product held at 0."""
+    u = ((coefficients.c2 * mu) >> 16) + coefficients.c1
+    high = u * (mu >> 8)
+    low = pm.signed((u * (mu & 0xFF)) & ~(1 << bit), LOW_PRODUCT_BITS)
+    return (coefficients.base + (((high << 8) + low) >> 17)) & 0xFFFF
+
+
+def center_with_stuck_bit(lane, coefficients, iterations, step, bit):
+    mu = pm.MU0[lane]
+    for index in range(iterations):
+        if index == step:
+            phase = phase_with_stuck_bit(coefficients, mu, bit)
+        else:
+            phase = pm.phase_at(coefficients, mu)
+        mu = pm.center_move(lane, phase)
+    return mu
+
+
+def lane_at_center(pec, k, window, mu):
+    """The rest of Pec.lane from a given final center."""
+    a = pm.amplitude_at(pm.amplitude_coefficients([pm.amplitude_of(x) for x in window]), mu)
+    w = pm.width_lookup(pec.width_table, a)
+    rise, fall, empty = pm.compose(k, mu, w)
+    if empty:
+        return pm.LaneResult(mu, a, w, rise, fall, 0, 0, True)
+    rise_corrected = pm.inl_correct(pec.inl_tables[2 * k], rise)
+    fall_corrected = pm.inl_correct(pec.inl_tables[2 * k + 1], fall)
+    return pm.LaneResult(mu, a, w, rise, fall, rise_corrected, fall_corrected, False)
+
+
+def stuck_words(config, beats, iterations, lane, step, bit):
+    """Edge words of one burst with the bit stuck at 0 in one lane's step, as pm.edge_words gives them otherwise."""
+    pec = pm.Pec(iterations)
+    for beat in config:
+        pec.configure(beat)
+    samples = [s for beat in beats for s in pm.beat_samples(beat)]
+    words = []
+    for n in range(len(samples)):
+        if n < 1 or n + 2 >= len(samples):
+            words.append(pec.interval(None, valid=False))
+            continue
+        window = samples[n - 1:n + 3]
+        results = [pec.lane(k, window) for k in range(pm.LANES)]
+        if pm.field(pec.lane_enable, lane, lane):
+            phase = pm.phase_coefficients([pm.phase_of(x) for x in window])
+            mu = center_with_stuck_bit(lane, phase, iterations, step, bit)
+            results[lane] = lane_at_center(pec, lane, window, mu)
+        words.append(pm.edge_word(results))
+    return words
+
+
+# Each entry is (iterations, lane, step, bit): lane 2's second step at the shipped three iterations and at two,
+# then the same bit in every lane and step at three. Lane 1's first step is left out, because its mu is the
+# constant 32768, whose low byte is 0, so that partial product is always 0.
+STUCK_PRODUCT_BITS = [(3, 2, 1, 13), (2, 2, 1, 13)]
+STUCK_PRODUCT_BITS += [(3, lane, step, 13) for lane in range(pm.LANES) for step in range(3)
+                       if (lane, step) not in ((2, 1), (1, 0))]
+STUCK_PRODUCT_TRIES = 1000000
+
+
+def stuck_product_windows(rng, amplitude, iterations, lane, step, bit, count):
+    """Random phase windows in which the stuck bit moves an edge of the lane."""
+    width = pm.width_lookup(default_width_table(), amplitude)
+    windows = []
+    for _ in range(STUCK_PRODUCT_TRIES):
+        if len(windows) == count:
+            return windows
+        window = [rng.randrange(0x10000) for _ in range(4)]
+        coefficients = pm.phase_coefficients(window)
+        mu = pm.final_center(lane, coefficients, iterations)
+        stuck = center_with_stuck_bit(lane, coefficients, iterations, step, bit)
+        if mu == stuck:
+            continue
+        edges = [pm.compose(lane, center, width) for center in (mu, stuck)]
+        if edges[0] != edges[1] and not edges[0][2] and not edges[1][2]:
+            windows.append(window)
+    raise ValueError(f"no window shows bit {bit} of lane {lane}'s step {step} at ITERATIONS = {iterations}")
+
+
+def case_step_products():
+    rng = random.Random(707)
+    config = full_configuration(default_width_table(), [zero_inl_table()] * 6)
+    amplitude = amplitude_code(0.8)
+    samples = []
+    for iterations, lane, step, bit in STUCK_PRODUCT_BITS:
+        count = 8 if (lane, step) == (2, 1) else 2
+        for window in stuck_product_windows(rng, amplitude, iterations, lane, step, bit, count):
+            samples += [pm.sample_word(amplitude, p) for p in window]
+    return config, to_beats(samples)
+
+
 CASES = {
     "basic": case_basic,
     "wrap": case_wrap,
@@ -357,6 +454,7 @@ CASES = {
     "inl": case_inl,
     "tables": case_tables,
     "lanes": case_lanes,
+    "step_products": case_step_products,
 }
 
 

@@ -1,3 +1,4 @@
+import random
 import sys
 import unittest
 from unittest import mock
@@ -155,6 +156,38 @@ class Burst(unittest.TestCase):
         result = pec.lane(1, [pm.sample_word(0x8000, 0)] * 4)
         self.assertEqual(result.width, 10923)
         self.assertEqual((result.rise, result.fall), (1451, 1621))
+
+
+class StuckProduct(unittest.TestCase):
+    def test_split_evaluation_matches(self):
+        rng = random.Random(1)
+        for _ in range(2000):
+            coefficients = pm.phase_coefficients([rng.randrange(0x10000) for _ in range(4)])
+            mu = rng.randrange(pm.MU_ONE + 1)
+            self.assertEqual(gc.phase_with_stuck_bit(coefficients, mu, gc.LOW_PRODUCT_BITS), pm.phase_at(coefficients, mu))
+
+    def test_each_window_shows_its_bit(self):
+        # Window j of the case is interval 4j + 1, and it must change the lane's codes with the bit held at 0.
+        config, beats = gc.case_step_products()
+        first = 0
+        for iterations, lane, step, bit in gc.STUCK_PRODUCT_BITS:
+            count = 8 if (lane, step) == (2, 1) else 2
+            expected = pm.edge_words(config, beats, iterations)
+            stuck = gc.stuck_words(config, beats, iterations, lane, step, bit)
+            lane_mask = (1 << (72 + lane)) | (0xFFFFFF << (24 * lane))
+            for window in range(first, first + count):
+                n = 4 * window + 1
+                with self.subTest(iterations=iterations, lane=lane, step=step, interval=n):
+                    self.assertEqual(pm.split_word(expected[n])[0], 0)
+                    self.assertNotEqual(expected[n] & lane_mask, stuck[n] & lane_mask)
+                    self.assertEqual(expected[n] & ~lane_mask, stuck[n] & ~lane_mask)
+            first += count
+
+    def test_unchanged_without_the_fault(self):
+        config, beats = gc.case_step_products()
+        for iterations in (2, 3):
+            self.assertEqual(gc.stuck_words(config, beats, iterations, 2, 1, gc.LOW_PRODUCT_BITS),
+                             pm.edge_words(config, beats, iterations))
 
 
 class Vectors(unittest.TestCase):
