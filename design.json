@@ -42,6 +42,7 @@
       "+test=wrap",
       "+test=extreme",
       "+test=inl",
+      "+test=step_products",
       "+test=transmit",
       "+test=reset_core",
       "+test=reset_dfe",

@@ -119,17 +119,18 @@ module pec_tb #(
     rst_core_n = (test_name == "reset_both");
     rst_dfe_n = (test_name == "reset_both");
     case (test_name)
-      "workload":   run_workload();
-      "config":     run_config();
-      "wrap":       run_single("wrap", "R3 C1");
-      "extreme":    run_single("extreme", "R2 R6 C6");
-      "inl":        run_single("inl", "R5 C2 C6");
-      "transmit":   run_transmit();
-      "reset_core": run_reset_alone(1'b1);
-      "reset_dfe":  run_reset_alone(1'b0);
-      "reset_both": run_reset_both();
-      "random":     run_random();
-      default:      fail($sformatf("bench: unknown test %s", test_name));
+      "workload":      run_workload();
+      "config":        run_config();
+      "wrap":          run_single("wrap", "R3 C1");
+      "extreme":       run_single("extreme", "R2 R6 C6");
+      "inl":           run_single("inl", "R5 C2 C6");
+      "step_products": run_single("step_products", "phase step products");
+      "transmit":      run_transmit();
+      "reset_core":    run_reset_alone(1'b1);
+      "reset_dfe":     run_reset_alone(1'b0);
+      "reset_both":    run_reset_both();
+      "random":        run_random();
+      default:         fail($sformatf("bench: unknown test %s", test_name));
     endcase
     finish_run();
   end
