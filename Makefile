@@ -165,7 +165,7 @@ check:
 
 # The sign-off command, then the project's own checks of what it does not measure. Every step runs, and the
 # target fails if any of them failed. The views are built first, because sign-off holds the committed ones to them.
-OWN_CHECKS := check-latency check-reset-x check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
+OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
 signoff: $(STAGE_DIR)/gds.done views

@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 
-.PHONY: check-latency check-reset-x
+.PHONY: check-latency check-reset-x check-clock-gates
 
 # LATENCY_TOP names a copy of the top that stands in for rtl/pec.sv, to show the check failing.
 LATENCY_LIMIT ?= 34
@@ -18,3 +18,9 @@ RESET_X_DIR ?= build/reset_x
 
 check-reset-x:
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/check_reset_x.sh --out $(RESET_X_DIR) $(addprefix --replace ,$(RESET_X_REPLACE))
+
+CLOCK_GATES_REPLACE ?=
+CLOCK_GATES_DIR ?= build/clock_gates
+
+check-clock-gates:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' scripts/check_clock_gates.sh --out $(CLOCK_GATES_DIR) $(addprefix --replace ,$(CLOCK_GATES_REPLACE))
