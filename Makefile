@@ -168,9 +168,13 @@ check:
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
+# SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
 signoff: $(STAGE_DIR)/gds.done views
 	status=0; \
-	signoff run signoff/pec.toml || status=1; \
+	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
