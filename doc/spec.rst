@@ -680,7 +680,11 @@ input.
    * - 8
      - Second reset edge in the gated regions.
 
-Edge 8 comes at most 8 core cycles after the assertion.
+Edge 8 comes at most 8 core cycles after the assertion. Because the reset is
+also ORed at the gate inputs, the gated regions in fact see their first reset
+edge at edge 6, and the output word is 0 with suppress 111 from edge 6 on
+(the four-state reset check holds it there). The minimum length does not count
+on this.
 
 .. list-table:: DFE reset, in clk_dfe edges after the assertion
    :header-rows: 1

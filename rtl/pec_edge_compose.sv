@@ -10,7 +10,7 @@ module pec_edge_compose #(
 );
 
   // The positions are not registered here: they drive the converter tables' addresses,
-  // whose own input registers take them at c23.
+  // whose own input registers take them at c28.
 
   // Slot k's center sits 65536 * (1 - k) above slot 0's in units of 1/64 code.
   localparam int SLOT_OFFSET = 65536 * (1 - LANE);

@@ -1,7 +1,7 @@
 // INL correction of one converter's edge position, saturated to the slot range.
 // The position comes unregistered from the edge compose: the table's own input register
-// samples its address at c23. The corrected code leaves unregistered and is taken by the
-// edge word register at c26.
+// samples its address at c28. The corrected code leaves unregistered and is taken by the
+// edge word register at c31.
 module pec_inl_correct (
   input  logic        clk,
   input  logic [11:0] position,       // {slot, fine}, unregistered

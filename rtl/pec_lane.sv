@@ -20,9 +20,9 @@ module pec_lane #(
   input  logic        inl_fall_write,   // converter 2k + 1
   input  logic [5:0]  inl_address,
   input  logic [27:0] inl_data,
-  output logic [11:0] rise,             // unregistered, taken by the edge word register at c26
-  output logic [11:0] fall,             // unregistered, taken by the edge word register at c26
-  output logic        suppress          // unregistered, taken by the edge word register at c26
+  output logic [11:0] rise,             // unregistered, taken by the edge word register at c31
+  output logic [11:0] fall,             // unregistered, taken by the edge word register at c31
+  output logic        suppress          // unregistered, taken by the edge word register at c31
 );
 
   localparam int CENTER = (LANE == 0) ? 10923 : (LANE == 1) ? 32768 : 54613;
@@ -86,8 +86,8 @@ module pec_lane #(
   );
 
   // CENTER AND VALID ALONGSIDE
-  logic [16:0] mu_delay [4];    // c19 to c22
-  logic [6:0]  valid_delay;     // c19 to c25
+  logic [16:0] mu_delay [4];    // c24 to c27
+  logic [6:0]  valid_delay;     // c24 to c30
 
   always_ff @(posedge clk) begin
     mu_delay[0] <= amplitude_mu;
@@ -141,7 +141,7 @@ module pec_lane #(
   // The empty flag comes from the uncorrected positions, because the two converters'
   // corrected codes are not on a common scale.
   // The valid delay is cleared in reset, so the lane suppresses through reset.
-  logic [2:0] empty_delay;      // c23 to c25
+  logic [2:0] empty_delay;      // c28 to c30
 
   always_ff @(posedge clk) begin
     empty_delay <= {empty_delay[1:0], empty};

@@ -1,5 +1,5 @@
 // Edge word register at the east edge. It takes each lane's corrected edges and suppress
-// unregistered from the lane, at c26.
+// unregistered from the lane, at c31.
 module pec_output (
   input  logic             clk,          // output region's gated clock
   input  logic             reset,
