@@ -97,11 +97,12 @@ First review
      - The odd sample of a beat leaves one cycle after the even one, so the
        worst latency is 31, not 30.
      - low
-     - The latency table states 30 and 31. Three cycles are spare against
-       34.
+     - The latency table gives the even and the odd sample. After the third
+       review (L1) they are 33 and 34 at the shipped three iterations.
      - ``+test=workload`` (latency figure, even and odd),
-       ``scripts/check_latency.sh`` (the limit, at two iterations)
-     - passes: 35 and 36 cycles at three iterations; 31 at two, limit 34
+       ``make check-latency`` (every setting against 34)
+     - passes: 24, 29 and 34 cycles at one, two and three iterations, limit
+       34
    * - R9
      - Centered on 35.7 um bands, the 42 um width-map SRAMs of lanes 0 and 2
        reach 3.2 um past the core edges.
@@ -206,3 +207,70 @@ A second review of the revised plan worked six more cases through it.
        converter array (see *pec integration notes*).
      - ``+test=extreme``, ``+test=inl`` (own-slot codes), model self-test
      - passes (``extreme``, ``inl``, model self-test)
+
+
+Third review
+============
+
+The block as signed off at RTL freeze was read against the requirements
+again, with the latency limit now held at the setting that ships. Its findings
+and their outcome follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 18 10
+
+   * - ID
+     - Case
+     - Outcome in this design
+     - Covered by
+     - Status
+   * - L1
+     - At ITERATIONS = 3 the odd sample left 36 core cycles after launch,
+       against the limit of 34 that the DPD alignment fixes for the block
+       that ships.
+     - Fixed after RTL freeze. The edge compose register and the corrected
+       edge register were removed. The INL tables sample addresses straight
+       from the compose sum, and the edge word register takes the clamped
+       corrected sum. Both merged stages keep at least 70 ps of placed slack
+       at SS (``runs/latency_pass.rst``).
+     - ``+test=workload``, ``make check-latency``, sign-off ``goals``
+     - passes: 33 and 34 cycles at three iterations
+   * - T1
+     - An inverted test enable at lane 1's clock gate changed no port, so no
+       run of the bench caught it.
+     - A bench of its own watches each regional gated clock against its
+       enable and scan_en in every cycle. The sign-off mutant count still
+       lists it, because that bench cannot be built against the mutated
+       netlist.
+     - ``make check-clock-gates``
+     - passes, and fails on that mutant; survives in sign-off ``mutants``
+   * - T2
+     - A stuck low partial-product bit in lane 2's second phase step was
+       mostly hidden by the third center step.
+     - Vectors from the model in which that bit moves an edge at the ports.
+       The model test proves that every targeted interval changes with the
+       bit held at 0.
+     - ``+test=step_products``, model self-test
+     - passes, and the mutant is caught
+   * - T3
+     - The four-state reset check passed with the output register's reset
+       removed, because the suppressed lanes load known values anyway.
+     - The check holds the word at 0 with suppress 111 from the first reset
+       edge through release and 64 idle cycles, and adds a core reset in
+       traffic.
+     - ``make check-reset-x``
+     - passes, and fails with the reset removed
+   * - H1
+     - The flow read the reset port's hold into its synchronizer 6 to 12 ps
+       better than sign-off's extracted timing, and left 1.6 ps.
+     - A hold ECO on the routed database measures the flow's own slack there
+       and adds one buffer below 20 ps (``flow/eco_hold.tcl``).
+     - sign-off ``slack``
+     - passes: worst hold +9.7 ps (func and shift, FF)
+   * - P1
+     - An integrator needs the routed layout, the clock tree with its taps,
+       the worst paths and the gate enable slacks without running the flow.
+     - ``make records`` writes them from the routed database into ``runs/``.
+     - ``make records``, ``make trunk_report``
+     - passes: enables at least 379.8 ps of setup slack at SS
