@@ -1,16 +1,16 @@
 name,figure,value
-pec,bench_latency_cycles,36
+pec,bench_latency_cycles,34
 pec,bench_mpulse_per_s,3686.41
-pec,cell_area_um2,7217.49
+pec,cell_area_um2,6993.79
 pec,core_area_um2,14971.1
 pec,die_area_um2,16061.9
 pec,excepted_endpoints,8
 pec,exceptions,8
-pec,hold_slack_ns,0.005482
+pec,hold_slack_ns,0.00972
 pec,max_delays_ns,2.4414
 pec,period_ns,0.8138
-pec,power_mw,70.4813
-pec,setup_slack_ns,0.034085
-pec,synth_cells,43060
-pec,timed_endpoints,34302
-pec,wire_length_um,165541
+pec,power_mw,69.5369
+pec,setup_slack_ns,0.008358
+pec,synth_cells,43361
+pec,timed_endpoints,33690
+pec,wire_length_um,171123
