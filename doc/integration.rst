@@ -11,19 +11,18 @@ over are described in *pec hand-off views*. The abstract, the six timing
 models and the pin order are committed under ``views/``, and ``make views``
 rebuilds the GDS, the netlist and the SPEF from the routed database.
 
-Figures come from three sources, each named where it is used:
+Every measured figure below is of the final routed database, which ``make``
+builds at commit 491841d (``6_final.def``, sha256 ``9a59d71a9cfe``). Figures
+come from four sources, each named where it is used:
 
-- the specification and the interface document at the current commit
-  (latency, drain, reset lengths, windows)
-- the signed-off run of commit a95f505 (RTL 9f0deb9, 45,268 cells), which is
-  the last routed database: trunk report, power, IR drop, scan chains
-- ``make views`` and ``make check-models`` at commit 3da0398 on that database:
-  pin positions, clock insertion and port arcs of the timing models
-
-The RTL has changed since a95f505 (two pipeline stages removed), and the
-layout is being rebuilt from it. Every figure that was measured on the a95f505
-database must be refreshed from the final signed-off run. They are marked
-*(a95f505)*.
+- the specification and the interface document at commit 491841d (latency,
+  drain, reset lengths, windows)
+- the sign-off run with ``--record`` and the project's own checks that ``make
+  signoff`` ran after it at commit 491841d: power, IR drop, scan chains and the
+  port arcs of ``make check-models``
+- the views committed at 172550e by ``make views-commit``: pin positions,
+  supply straps and clock insertion
+- the records committed at 57ea17e by ``make records``: the trunk report
 
 
 Placement
@@ -52,7 +51,7 @@ Placement
 
 Each signal pin is a 0.096 x 0.024 um M4 shape on the die edge, on the M4
 track grid. The exact positions are in the LEF and in ``views/pec_pins.csv``,
-north to south on each edge *(a95f505)*.
+north to south on each edge (views of 172550e).
 
 **Abutment.** The DFE abuts the west edge and the converter array the east
 edge. Their pins must face pec's at the same heights, or the top must leave a
@@ -110,11 +109,11 @@ scan_clk replaces both clocks at the root muxes (``u_clock_mux_core`` and
 ``u_clock_mux_dfe``) beside the clock pins.
 
 **Insertion delay for the SoC tree.** The block's tree delivers each clock
-from its port to the registers in the times below, taken from the clock-tree
-arcs of the timing models at a clock slew of 20 ps *(a95f505, make views at
-3da0398)*. The models carry no derate on these arcs. With the 5% late derate
-the SS maximum of clk_core becomes 273.0 ps, which the trunk report of the
-signed-off run gives as 273.1 ps.
+from its port to the registers in the times below, taken from the rising
+clock-tree arcs of the committed timing models (views of 172550e) at a clock
+slew of 20 ps. The models carry no derate on these arcs. With the 5% late
+derate the SS maximum of clk_core becomes 249.6 ps, and the trunk report
+(records of 57ea17e) gives 250.3 ps for the latest clk_core pin.
 
 .. list-table:: Insertion delay, port to registers (ps, min / max)
    :header-rows: 1
@@ -125,24 +124,24 @@ signed-off run gives as 273.1 ps.
      - TT
      - FF
    * - clk_core (func)
-     - 211.9 / 260.0
-     - 163.0 / 195.2
-     - 136.8 / 159.9
+     - 205.1 / 237.7
+     - 157.9 / 181.7
+     - 132.7 / 152.2
    * - clk_dfe (func)
-     - 233.2 / 245.3
-     - 173.5 / 182.9
-     - 140.6 / 148.4
+     - 225.2 / 235.3
+     - 174.2 / 181.6
+     - 146.1 / 152.4
    * - scan_clk (shift)
-     - 243.9 / 292.2
-     - 186.1 / 218.4
-     - 154.4 / 177.3
+     - 222.9 / 255.2
+     - 171.4 / 194.9
+     - 143.7 / 163.0
 
-The trunk report of the signed-off run (``make trunk_report``) gives the delay
-to each regional gate and the skew of each region at SS, TT and FF. The port
-registers (tx_on, stream, edge word and the chain ends) lie close to the
-mean. In the signed-off run's trunk report they arrive at 254.8 to 257.4
-ps (input region) and 249.4 to 251.4 ps (output region) at SS, and at 158.0 to
-162.2 ps at FF, all within 8.2 ps of the mean *(a95f505)*.
+The trunk report (``runs/trunk_report.txt``, records of 57ea17e) gives the
+delay to each regional gate and the skew of each region at SS, TT and FF. The
+port registers (tx_on, stream, edge word and the chain ends) lie close to the
+mean. They arrive at 245.4 to 247.5 ps (input region) and 238.6 to 240.3 ps
+(output region) at SS, and at 152.0 to 156.8 ps at FF, all within 6.8 ps of
+the mean.
 
 The port budgets of the block's SDC are taken against the mean clock arrival
 at its port registers, not against the clock at its port. The SoC tree must
@@ -150,8 +149,8 @@ therefore deliver clk_core and clk_dfe to pec's pins earlier than to the DFE's
 launching registers and the converter array's capturing registers, by the
 block's insertion at the port registers. The models express the same thing
 against the pin. Timed against the clock at pec's pin, the stream needs up to
-155.9 ps of hold at SS and 102.3 ps at FF, and the edge word leaves at most
-423.2 ps after the edge at SS *(a95f505, make check-models at 3da0398)*.
+117.9 ps of hold at SS and 92.8 ps at FF, and the edge word leaves at most
+426.7 ps after the edge at SS (``make check-models`` at commit 491841d).
 
 .. list-table:: Port budgets in func (against the mean arrival at the port registers)
    :header-rows: 1
@@ -186,24 +185,24 @@ In ``shift`` every port has 40% of the scan period against scan_clk.
      - SS
      - FF
    * - Stream setup / hold
-     - -16.2 / 155.9
-     - -32.5 / 102.3
+     - 18.0 / 117.9
+     - -23.6 / 92.8
    * - tx_on setup / hold
-     - -27.6 / 114.3
-     - -40.8 / 92.6
+     - -30.1 / 113.4
+     - -39.3 / 88.8
    * - Edge word clock-to-output, latest / earliest
-     - 423.2 / 340.9
-     - 240.5 / 199.0
+     - 426.7 / 331.6
+     - 239.4 / 193.8
    * - s_axis_tready clock-to-output, latest / earliest
-     - 442.1 / 372.5
-     - 238.6 / 206.1
+     - 502.0 / 426.2
+     - 272.0 / 235.4
 
-These are timed with the top's 5% derate on the model, a clock slew of 20 ps,
-a data slew of 40 ps and a load of 5 fF *(a95f505, make check-models at
-3da0398)*. The models agree with the flat block within 0.63 ps on every port
-path. They leave out the block's internal register paths, which sign-off
-times on the block, and their figures near the SRAMs rest on the SRAMs'
-typical-only views with a 10% derate.
+These are the model side of ``make check-models`` at commit 491841d, timed
+with the top's 5% derate on the model, a clock slew of 20 ps, a data slew of
+40 ps and a load of 5 fF. The models agree with the flat block within 0.49 ps
+on every port path. They leave out the block's internal register paths, which
+sign-off times on the block, and their figures near the SRAMs rest on the
+SRAMs' typical-only views with a 10% derate.
 
 
 Resets
@@ -284,8 +283,10 @@ at which the beat is accepted.
 
 In general the window reopens at L + DRAIN_CYCLES + 2. A discarded beat
 changes no table and no register. The figures come from *pec interface*,
-sections Transmit behaviour and Requests that meet, at the current commit.
-DRAIN_CYCLES follows the latency and must be confirmed on the final netlist.
+sections Transmit behaviour and Requests that meet, at commit 491841d. The
+testbench's transmit run checks both edges of the window (L + 38 discarded,
+L + 39 written), and it passed on the final netlist of the routed database in
+the sign-off run at 491841d (check ``gatesim``).
 
 
 Edge word
@@ -313,7 +314,7 @@ converter array on every clk_core edge.
 
 Lane 0 takes the north third of the east edge (y = 104.268 down to 72.444 um),
 lane 1 the middle (69.756 to 37.932 um) and lane 2 the south (35.292 to 3.468
-um) *(a95f505, make views at 3da0398)*.
+um), as in the views of 172550e.
 
 Each code is a natural 12-bit position P = slot * 1024 + fine, with 1024 fine
 codes in a carrier period.
@@ -346,13 +347,15 @@ sent as they are.
 **Latency.** Counted from the clk_dfe edge at which the DFE launches a beat
 to the clk_core edge that loads the edge word of its sample, the latency at
 the shipped ITERATIONS = 3 is 33 core cycles for an even sample and 34 for an
-odd one (*pec specification*, section Pipeline and latency, at the current
-commit). The specification's limit is 34 cycles at the shipped setting. Words
+odd one (*pec specification*, section Pipeline and latency, at commit
+491841d). The specification's limit is 34 cycles at the shipped setting. Words
 of consecutive intervals leave on consecutive core cycles, and the latency
-does not change across gaps. The signed-off database of a95f505 predates the
-change that removed two stages and has 35 and 36 cycles. The latency must be
-confirmed on the final netlist, and agreed with the converter array and with
-the DPD alignment, together with the slot codes above.
+does not change across gaps. ``make check-latency`` in ``make signoff`` at
+commit 491841d measured 33 and 34 cycles on the RTL. The testbench's workload
+run fails on any other latency, and it passed on the final netlist of the
+routed database in the sign-off run at 491841d (check ``gatesim``). The
+latency and the slot codes above must still be agreed with the converter
+array and with the DPD alignment.
 
 
 Scan
@@ -367,10 +370,9 @@ Scan
    * - Chains
      - 16, chain i from scan_in[i] to scan_out[i], on the west edge
    * - Lengths
-     - 554 or 555 flops on 15 chains, 71 on chain 8 (the clk_dfe registers)
-       *(a95f505)*
+     - 544 or 545 flops on 15 chains, 71 on chain 9 (the clk_dfe registers)
    * - Flops
-     - 8,392, all in chains *(a95f505)*
+     - 8,239, all in chains
    * - Shift
      - test_mode = 1, scan_en = 1, scan_clk at up to 100 MHz
    * - Port timing in shift
@@ -380,8 +382,10 @@ In shift test_mode selects scan_clk at both root muxes and bypasses the reset
 synchronizers, and scan_en holds every regional clock gate open. test_mode is
 static in func and must be 0 there, and scan_en must be 0. The clk_dfe
 registers form a chain of their own, so no chain crosses between the two
-trees. A full load takes 555 cycles, 5.55 us at 10 ns. The project's scan
-shift simulation passed through all 16 chains on the a95f505 database.
+trees. A full load takes 545 cycles, 5.45 us at 10 ns. The chain lengths are
+those of the final database at commit 491841d, and the project's scan shift
+simulation (``make check-postroute`` in ``make signoff``) passed through all 16
+chains on it.
 
 
 Power
@@ -396,21 +400,25 @@ Power
    * - Supplies
      - VDD and VSS, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
    * - Supply pins
-     - 13 straps for each rail on M9, 1.6 um wide, 10.8 um apart, from y =
-       2.151 to 105.579 um. VDD centres at x = 10.76 + 10.8 n um, VSS at
-       7.56 + 10.8 n um (n = 0 to 12)
+     - 13 straps for each rail on M9, 2 um wide, 10.8 um apart. VDD centres
+       at x = 11.16 + 10.8 n um, from y = 2.151 to 105.579 um. VSS centres at
+       x = 7.56 + 10.8 n um, from y = 2.151 to 105.760 um (n = 0 to 12)
    * - Power at the workload, TT
-     - 70.5 mW, of which 43.7 mW in the SRAMs *(a95f505)*
+     - 69.5 mW, of which 43.7 mW in the SRAMs
    * - Power at SS and FF
      - Not run
    * - Static IR drop in the block
-     - 2.81% on VDD (19.7 mV), 2.71% on VSS (18.9 mV) at TT, limit 3% per
-       rail *(a95f505)*
+     - 2.77% on VDD (19.4 mV), 2.67% on VSS (18.7 mV) at TT, limit 3% per
+       rail
 
-The power is the sign-off figure of the signed-off run, on the testbench's
-sustained workload in func at TT. Sign-off computes power at one corner only,
-so the power at SS and FF has not been measured. The IR drop was taken with
-the workload's power and ideal supplies at the 13 M9 straps of each rail.
+The supply straps are those of the LEF in the views of 172550e. The power and
+the IR drop come from the sign-off run with ``--record`` at commit 491841d
+(checks ``power`` and ``ir``). The power is taken on the testbench's sustained
+workload in func at TT, and sign-off computes it at that one corner only. The
+power at SS and FF was not run, so no figure is given for them. The IR drop
+was taken with the workload's power and ideal supplies at the 13 M9 straps of
+each rail, and its worst nodes lie at INL tables of lane 0 (VDD) and lane 2
+(VSS).
 
 The 3% is the block's share only. The drop of the SoC's grid down to pec's
 M9 straps adds to it and must be budgeted at chip level, for each of the four
