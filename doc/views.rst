@@ -29,7 +29,7 @@ Views
      - ``pec.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``.
        Signal pins are on M4 and the supply pins VDD and VSS on M9 (13
-       straps of 1.6 um each, 10.8 um apart). Every layer in use is
+       straps of 2 um each, 10.8 um apart). Every layer in use is
        obstructed over the block.
    * - Netlist
      - ``pec.v``
@@ -108,10 +108,11 @@ by ``make views``, which needs the routed database, and the layout stages
 rebuild that database from the committed RTL, constraints and flow scripts
 (``make gds``).
 
-The committed views were made by ``make views-commit`` with the recipes of
-commit 17e01a5, from the signed-off database of commit a95f505 (RTL 9f0deb9).
-They stand for that database and must be refreshed from the final one, after
-which the ``[[rebuilt]]`` entries hold them to it.
+The committed views were made by ``make views-commit`` at 4609d11 and
+committed at 172550e, from the final routed database that ``make`` builds at
+commit 491841d (``6_final.def``, sha256 ``9a59d71a9cfe``). ``make signoff``
+at 491841d rebuilt the views first, and all eight committed files equal the
+rebuilt ones byte for byte (sign-off ``rebuilt``, 8 of 8).
 
 
 Corners and modes
@@ -196,8 +197,8 @@ of the following:
 ``make check-views-fault`` removes the PIN tx_on from a copy of the LEF and
 expects the check to fail with that port named.
 
-On the views of the signed-off database of commit a95f505, made at commit
-3da0398, the check passed with these figures:
+On the views of the final database, built by ``make signoff`` at commit
+491841d and equal to the committed ones, the check passed with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -208,21 +209,21 @@ On the views of the signed-off database of commit a95f505, made at commit
      - TT
      - FF
    * - func clock-to-output
-     - 727.5 ps
-     - 502.4 ps
-     - 390.1 ps
+     - 775.1 ps
+     - 524.4 ps
+     - 386.2 ps
    * - func clock insertion
-     - 274.2 ps
-     - 203.9 ps
-     - 165.9 ps
+     - 251.8 ps
+     - 190.3 ps
+     - 158.2 ps
    * - shift clock-to-output
-     - 798.7 ps
-     - 553.5 ps
-     - 424.6 ps
+     - 794.4 ps
+     - 538.6 ps
+     - 397.3 ps
    * - shift clock insertion
-     - 343.7 ps
-     - 254.3 ps
-     - 199.7 ps
+     - 269.6 ps
+     - 203.7 ps
+     - 168.6 ps
 
 The worst figures lie at the largest slew and load of each table.
 
@@ -249,8 +250,9 @@ slew of 40 ps and the SDC's 5 fF load. The figures are the ones that
 differs by more than 2 ps (a quarter of the hold uncertainty), when an arc is
 found on one side only, or when a table is missing. ``make
 check-models-fault`` adds 20 ps to tx_on's setup arc in a copy of the func SS
-model and expects the check to name that port. The result on the views above
-is kept in the run record of the model check (largest difference 0.63 ps).
+model and expects the check to name that port. On the views above, at commit
+491841d, the largest difference was 0.49 ps and the planted fault was caught.
+The run record of the model check keeps the table.
 
 The models' clock-to-output arcs carry no derate. A top applies
 its own 5% to them as to any cell, which is how the check reads them. Their
