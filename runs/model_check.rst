@@ -3,18 +3,17 @@ Timing models against the flat block
 
 We held the six Liberty models to the block's own port timing, to show that an
 integrator who times the top with them sees what the flat block gives. The
-layout under build/flow was being rebuilt from new RTL at the time, so the
-views were made from a copy of the signed-off database of commit a95f505 (RTL
-9f0deb9, 45,268 cells, 8,392 flops), which has the same outline.
+figures are those of the final routed database, which ``make`` builds at
+commit 491841d (``6_final.def``, sha256 ``9a59d71a9cfe``). ``make signoff``
+built the views from it into ``build/views`` ahead of the sign-off run with
+``--record``, and we then ran
 
 ::
 
-   make views-commit VIEWS_SOURCE=<copy of the a95f505 database> VIEWS_DIR=build/views_dev
-   make check-models-fault VIEWS_SOURCE=<same> VIEWS_DIR=build/views_dev
+   make check-models
 
-with the scripts of commit 3da0398, which commit 17e01a5 left unchanged when it
-added views-commit. views-commit runs make views, check-views and check-models
-before it copies the small views into views/. OpenSTA ran with three threads.
+at 491841d on those views. They equal the views committed at 172550e byte for
+byte (sign-off ``rebuilt``, 8 of 8). OpenSTA ran with three threads.
 
 Method
 ------
@@ -27,24 +26,9 @@ figures are setup and hold at the stream inputs and tx_on, and the latest and
 earliest clock-to-output at the edge word and s_axis_tready, at SS and FF in
 func and shift. The tolerance is 2 ps.
 
-First result
-------------
-
-In the first comparison the model instance was exempted from the SDC's 5%
-derate, on the assumption that the models carry the block's derates. The
-inputs agreed within 0.3 ps, but every output differed by 18 to 21 ps, the
-latest clock-to-output being low and the earliest high:
-
-::
-
-   FAIL: func SS: edge_code[7] clock_to_output_max rise: model 385.02 ps, flat 404.34 ps, difference -19.32 ps beyond 5.0 ps
-   FAIL: func SS: s_axis_tready clock_to_output_min rise: model 400.56 ps, flat 380.62 ps, difference +19.94 ps beyond 5.0 ps
-
-404.34 / 385.02 is 1.050, so the models' clock-to-output arcs are written
-without the derate, while their setup and hold arcs carry it. With the top's
-derate applied to the model instance, as any top applies it, the outputs
-agreed as well. The integration notes say so. The tolerance was then set from
-5 ps to 2 ps.
+The model instance takes the SDC's 5% derate like any cell of a top, because
+the models' clock-to-output arcs are written without the derate while their
+setup and hold arcs carry it.
 
 Result
 ------
@@ -58,55 +42,67 @@ Result
      - Edge word latest / earliest
      - s_axis_tready latest / earliest
    * - func SS
-     - -0.18 / -0.28
-     - -0.02 / -0.06
-     - +0.28 / -0.45
-     - +0.12 / -0.15
+     - -0.21 / -0.29
+     - -0.03 / -0.08
+     - +0.26 / -0.39
+     - +0.16 / -0.13
    * - func FF
-     - -0.14 / -0.17
-     - +0.01 / -0.06
-     - +0.15 / -0.35
-     - +0.03 / -0.13
+     - -0.19 / -0.19
+     - -0.02 / -0.07
+     - +0.16 / -0.33
+     - +0.05 / -0.17
    * - shift SS
-     - -0.10 / -0.40
-     - +0.01 / -0.08
-     - +0.34 / -0.63
-     - -0.10 / -0.36
+     - +0.16 / -0.49
+     - +0.02 / -0.11
+     - +0.29 / -0.40
+     - -0.13 / -0.17
    * - shift FF
-     - +0.05 / -0.27
-     - +0.03 / -0.08
-     - +0.32 / -0.21
-     - +0.12 / -0.06
+     - +0.09 / -0.31
+     - +0.01 / -0.10
+     - +0.16 / -0.21
+     - +0.20 / -0.10
 
 ::
 
-   func SS      tx_on          setup                tx_on             fall  -27.57   -27.59    -0.02
-   func SS      edge word out  clock_to_output_max  edge_code[67]     fall  406.32   406.60    +0.28
-   shift SS     edge word out  clock_to_output_min  edge_code[15]     rise  392.40   391.77    -0.63
-   largest difference 0.63 ps, tolerance 2.0 ps
+   func SS      tx_on          setup                tx_on             fall  -30.07   -30.10    -0.03
+   func SS      edge word out  clock_to_output_max  edge_code[71]     rise  426.40   426.66    +0.26
+   shift SS     stream in      hold                 s_axis_tdata[47]  fall  109.85   109.36    -0.49
+   largest difference 0.49 ps, tolerance 2.0 ps
    model_check: PASS (0 faults)
 
-The planted fault (20 ps added to tx_on's setup arc in the func SS model) was
-caught:
+The check inside ``make views-commit`` at 4609d11, which made the views
+committed at 172550e, and the one inside ``make signoff`` gave the same table.
+
+``make check-models-fault`` adds 20 ps to tx_on's setup arc in a copy of the
+func SS model. On the final views it was caught:
 
 ::
 
-   FAIL: func SS: tx_on setup fall: model -7.59 ps, flat -27.57 ps, difference +19.98 ps beyond 2.0 ps
-   FAIL: func SS: tx_on setup rise: model -16.61 ps, flat -36.59 ps, difference +19.98 ps beyond 2.0 ps
+   FAIL: func SS: tx_on setup fall: model -10.10 ps, flat -30.07 ps, difference +19.97 ps beyond 2.0 ps
+   FAIL: func SS: tx_on setup rise: model -15.31 ps, flat -35.29 ps, difference +19.98 ps beyond 2.0 ps
 
-The committed views were also compared with the views just built by
-``signoff run signoff/pec.toml --only rebuilt -D views=build/views_dev``: 8 of
-8 passed. Against the older build in build/views, whose LEF and pin table
-still had the previous first line and columns, the LEF and the pin table
-failed, as expected.
+Before the final database
+-------------------------
 
-Rebuild from a clean checkout
------------------------------
+The check was first run on views of the earlier database of commit a95f505
+(RTL 9f0deb9, 8,392 flops) with the scripts of commit 3da0398. There the
+missing derate was found: with the model instance exempted, every output
+differed by 18 to 21 ps, a factor of 1.050, and the tolerance was then set
+from 5 ps to 2 ps. That run also caught the planted fault, and a clean clone
+rebuilt its views byte for byte.
 
-In a fresh clone of commit 3d24c34, the same ``make views-commit`` on the same
-copy of the database took 2 min 33 s and gave eight files equal to the
-committed ones, byte for byte (``git status`` clean), with check-views passing
-and the same largest difference of 0.63 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Largest difference
+     - Where
+   * - a95f505
+     - 0.63 ps
+     - shift SS, edge word earliest
+   * - 9a59d71a9cfe (491841d)
+     - 0.49 ps
+     - shift SS, stream hold
 
 What the models leave out
 -------------------------
@@ -121,5 +117,4 @@ What the models leave out
   top's tree builder.
 - TT was not compared, and the models were compared at one slew and one load
   only. The scan ports, the resets, test_mode and scan_en were not compared.
-- The views stand for the a95f505 database. The final database must be put
-  through ``make views-commit`` again, which reruns this check.
+- The rebuild of the final views from a clean clone was not repeated.
