@@ -1,23 +1,13 @@
 Records of the routed layout: pictures, worst paths and gate enables
-===================================================================
+====================================================================
 
 ``make records`` reads the routed DEF and writes the two layout pictures, the
 worst setup and hold paths and the clock trunk report into ``runs/``. The
-files committed here were made from a copy of the signed-off routed layout
-(``6_final.def``, sha256 ``b822bdec4c30``), which is the database of commit
-a95f505 with the RTL frozen at 9f0deb9. They were made with the scripts of
-commit 5045d6d. The flow's own results were being rebuilt from newer RTL at
-the time, so the copy was linked into ``build/records_ref`` and the run was:
-
-::
-
-   make records RECORDS_DEF=build/records_ref/6_final.def \
-     RECORDS_PARASITICS=build/records_ref RECORDS_SIGNOFF=build/signoff_snap2
-
-``build/signoff_snap2`` holds a sign-off run whose record lists the same DEF
-hash. Without the overrides the target reads the flow's results and
-``build/signoff/pec``, and all of these files will be made again on the final
-database.
+files committed at 57ea17e were made by ``make records`` with no overrides,
+from the final routed database that ``make`` builds at 4609d11 and again at
+491841d (``6_final.def``, sha256 ``9a59d71a9cfe``). No sign-off run of that
+DEF existed yet, so the layout was extracted afresh and the excerpts were
+written without a comparison.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +16,7 @@ database.
    * - File
      - Content
    * - ``pec_routed.png``
-     - Signal routing on M5 to M7 with the SRAMs (223 kB). Standard cells,
+     - Signal routing on M5 to M7 with the SRAMs (248 kB). Standard cells,
        M1 to M4 and the supply mesh are left out to keep the file small.
    * - ``pec_clock_trunk.png``
      - The trunk from both root muxes to the taps in red, the subtrees below
@@ -54,8 +44,8 @@ libraries, and the scripts read the same mended copy.
 
 Sign-off's SPEF is read only when its run lists the DEF's hash among its
 inputs. Otherwise the layout is extracted with ``rcx_patterns.rules`` and the
-via resistances of the platform's ``setRC.tcl``. An extraction of the same
-layout gave the same worst slack as sign-off's SPEF (34.09 ps, func SS).
+via resistances of the platform's ``setRC.tcl``, as it was for the committed
+files.
 
 The flow's ODB was written with a newer schema (revision 0.139) than the
 installed OpenROAD reads (0.129), so the DEF is read throughout.
@@ -65,7 +55,22 @@ Against sign-off
 
 Each excerpt compares its worst slack with the worst one in sign-off's own
 ``setup.rpt`` or ``hold.rpt`` for that mode and corner, and fails when they
-differ by more than 0.1 ps or the report can't be read.
+differ by more than 0.1 ps or the report can't be read. The committed
+excerpts predate the sign-off run of their DEF, so after the run with
+``--record`` at commit 491841d we ran ``make records-timing`` again into a
+folder under ``build/``, with ``RECORDS_OUT`` and ``RECORDS_WORK`` set there.
+It read sign-off's SPEF and passed all three comparisons:
+
+::
+
+   Sign-off's worst slack is 8.4 ps at u_reset_sync_core.stage1$_DFF_P_, the same to 0.1 ps (build/signoff/pec/timing/func/SS/setup.rpt).
+   Sign-off's worst slack is 9.7 ps at u_unpack.history[22]$_DFF_P_, the same to 0.1 ps (build/signoff/pec/timing/func/FF/hold.rpt).
+   Sign-off's worst slack is 9.7 ps at u_unpack.history[22]$_DFF_P_, the same to 0.1 ps (build/signoff/pec/timing/shift/FF/hold.rpt).
+
+Apart from the parasitics line and that last line, the three excerpts are the
+committed ones line for line, so the fresh extraction and sign-off's SPEF give
+the same paths. The next endpoints that sign-off's reports list (five for
+setup, four for each hold) carry the same slacks as the excerpts.
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +81,22 @@ differ by more than 0.1 ps or the report can't be read.
      - Sign-off (ps)
      - Worst endpoint
    * - func SS setup
-     - 34.09
-     - 34.1
+     - 8.36
+     - 8.4
      - u_reset_sync_core.stage1 (rst_core_n bound)
    * - func FF hold
-     - 8.96
-     - 9.0
-     - g_lane[0].u_lane.mu_delay[0][4] (SI)
+     - 9.72
+     - 9.7
+     - u_unpack.history[22] (SI)
    * - shift FF hold
-     - 5.48
-     - 5.5
-     - u_reset_sync_core.stage1 (rst_core_n)
+     - 9.72
+     - 9.7
+     - u_unpack.history[22] (SI)
 
 The worst func setup path is the port bound on rst_core_n. The worst path
-between registers is the Horner stage of lane 0 at 48.7 ps.
+between registers is the third phase step of lane 1 (``mu_out[13]`` from the
+Horner output) at 26.1 ps. Both hold paths are the same scan path between two
+history registers of the unpack stage.
 
 Gate enables
 ------------
@@ -110,47 +117,49 @@ gate's own enable register (``u_tx_control.lane_gate_q[k]`` or
      - From enable register, SS
      - Clock at gate / register, SS
    * - lane0
-     - 339.1
-     - 464.5
-     - 535.6
-     - 396.6
-     - 106.7 / 256.2
+     - 392.5
+     - 508.6
+     - 572.6
+     - 424.4
+     - 107.6 / 246.4
    * - lane1
-     - 369.3
-     - 486.0
-     - 552.3
-     - 420.8
-     - 117.0 / 256.6
+     - 396.3
+     - 511.0
+     - 573.1
+     - 436.9
+     - 116.3 / 246.3
    * - lane2
-     - 314.4
-     - 446.3
-     - 518.7
-     - 365.4
-     - 106.9 / 256.7
+     - 379.8
+     - 496.7
+     - 561.3
+     - 413.1
+     - 107.1 / 246.1
    * - output
-     - 323.3
-     - 458.4
-     - 531.2
-     - 367.8
-     - 112.5 / 256.6
+     - 384.4
+     - 499.8
+     - 562.1
+     - 416.8
+     - 112.6 / 246.5
 
-The enable registers sit about 150 ps later in the tree than the gates, close
-to the 160 ps that the enable budget assumed. All twelve slacks equal the
+The enable registers sit 130 to 139 ps later in the tree than the gates,
+within the 160 ps that the enable budget assumed. All twelve slacks equal the
 ENA endpoint slacks in sign-off's list of endpoint slacks
-(``timing/func/CORNER/sta.tsv``) of the same run to 0.1 ps. That comparison
-was made once by hand and is not part of the report. The tap, insertion, skew
-and port figures of the report did not change with the new loading.
+(``timing/func/CORNER/sta.tsv``) of the run at 491841d to 0.1 ps. That
+comparison was made by hand and is not part of the report. The trunk report
+that ``make signoff`` wrote again at 491841d is the committed one byte for
+byte.
 
 Failures on bad input
 ---------------------
 
-* A copy of sign-off's func SS ``setup.rpt`` with the worst slack changed from
-  0.0341 to 0.0441 ns made ``make records-timing-func_SS_setup`` fail:
+* A copy of the func SS ``setup.rpt`` of the run at 491841d with the worst
+  slack changed from 0.0084 to 0.0184 ns made ``make
+  records-timing-func_SS_setup`` fail:
 
   ::
 
-     ERROR sign-off's worst slack is 44.1 ps at u_reset_sync_core.stage1$_DFF_P_,
-     here 34.1 ps at u_reset_sync_core.stage1$_DFF_P_/D
+     ERROR sign-off's worst slack is 18.4 ps at u_reset_sync_core.stage1$_DFF_P_,
+     here 8.4 ps at u_reset_sync_core.stage1$_DFF_P_/D
 
 * A DEF with the lane 2 gate's ENA pin taken off its net made the trunk
   report fail instead of printing the section without lane 2:
@@ -166,7 +175,6 @@ Failures on bad input
 Not checked
 -----------
 
-* The records have not been made on the database rebuilt from the new RTL.
 * Paths through the SRAMs rest on their typical-only Liberty with a 10%
   derate and are estimates.
 * The pictures were checked by eye only.
