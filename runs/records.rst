@@ -145,9 +145,9 @@ The enable registers sit 130 to 139 ps later in the tree than the gates,
 within the 160 ps that the enable budget assumed. All twelve slacks equal the
 ENA endpoint slacks in sign-off's list of endpoint slacks
 (``timing/func/CORNER/sta.tsv``) of the run at 491841d to 0.1 ps. That
-comparison was made by hand and is not part of the report. The trunk report
-that ``make signoff`` wrote again at 491841d is the committed one byte for
-byte.
+comparison was made by hand and is not part of the report. ``make signoff``
+at 491841d wrote the trunk report again from sign-off's SPEF (commit 1bc8095).
+Only its three parasitics lines changed, and every figure stayed the same.
 
 Failures on bad input
 ---------------------
