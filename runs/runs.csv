@@ -9,3 +9,11 @@ pass1-place,RTL 9f0deb9 flow 73e2235,3,detailed placement,43842,8543,-121.0,-488
 pass1-route,RTL 9f0deb9 flow 73e2235,3,GDS,44980,8768,+22.9,0,+8.8,0,0,route_pass1.rst
 pass2-place,RTL 9f0deb9 flow bbd08b3,3,detailed placement,,8567,+10.1,0,-11.5 (before tree),,,route_pass2.rst
 pass2-route,RTL 9f0deb9 flow 1543d95,3,GDS (signed off run),45268,8878,+34.1,0,+5.5,0,0,route_pass2.rst
+latency-synth,6d7c55e,3,synthesis,43370,7647,,,,,,latency_pass.rst
+latency-A,RTL 6d7c55e flow 1deba66,3,GDS,,,+20.7,0,+1.6 (shift FF),0,0,latency_pass.rst
+latency-B,RTL 6d7c55e flow margin 16,3,GDS,,,+20.8,0,+1.9 (shift FF),0,0,latency_pass.rst
+latency-C,RTL 6d7c55e flow c28ff6f,3,GDS,,7021,+16.1,0,+8.2 (shift FF),0,0,latency_pass.rst
+latency-D,RTL 6d7c55e flow margin 10 and ECO,3,GDS,,,+17.2,0,+8.0 (shift FF),0,0,latency_pass.rst
+latency-E,RTL 6d7c55e flow 2 um M8/M9,3,GDS,,,+8.4,0,+9.7,0,0,latency_pass.rst
+latency-F,RTL 6d7c55e flow ECO under 16 ps,3,GDS,,,+23.3,0,+5.6 (shift FF),0,0,latency_pass.rst
+latency-G,RTL 6d7c55e flow 4609d11,3,GDS (signed off at 491841d),45216,6994,+8.4,0,+9.7,0,0,latency_pass.rst
