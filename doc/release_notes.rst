@@ -5,8 +5,8 @@ pec release notes, 1.0
 Release 1.0 is the RF-PWM edge calculator as it is placed four times in the
 radio SoC, once in each transmit chain. It is one flat level in ASAP7 with
 nine SRAMs, signed off at 1228.8 MHz (SS, 0.63 V, 100 C) in the modes func and
-shift. The release is the commit that the release run built, named in the
-section Release run below. Its database is the one that commit 491841d
+shift. Release v1.0 is commit 3a06047, the commit that the release run built.
+Its database is the one that commit 491841d
 recorded (6_final.def sha256 9a59d71a9cfe), and ``make`` rebuilds it bit for
 bit from the committed files.
 
@@ -110,5 +110,17 @@ the sign-off command with the release bars and then the project's own checks.
 Release run
 ===========
 
-The release run is recorded when it has been made from a fresh clone with an
-empty build folder.
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit 3a06047,
+with an empty build folder and an empty HOME, beside the locked limits. It
+gave SIGNOFF PASS with 30 checks passed (lock included) and frozen, antenna,
+levels and faults not applicable, and every one of the project's own checks
+passed after it. The rebuilt 6_final.def equals the recorded one (sha256
+9a59d71a9cfe), the committed views equal the rebuilt ones, and the run's
+figures lie within the recorded ones (check ``record``). The whole run took
+21 minutes 9 seconds of wall time, with synthesis and the layout flow on
+eight threads and the sign-off command on twelve. Its excerpt is in
+``runs/release_excerpt.txt``.
+
+An earlier release run of the same commit, in a clone with no locked limits
+beside it, also passed (29 checks, lock not applicable) in 19 minutes 21
+seconds.

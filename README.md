@@ -14,7 +14,7 @@ and shift.
 
 The figures below come from commit 491841d, whose layout `make` rebuilds bit for bit (6_final.def sha256
 9a59d71a9cfe). The recorded sign-off run is in [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt) and
-`runs/signoff.csv`. Release 1.0 is described in [doc/release_notes.rst](doc/release_notes.rst).
+`runs/signoff.csv`. Release v1.0 (commit 3a06047) is described in [doc/release_notes.rst](doc/release_notes.rst).
 
 - **Signed off.** `signoff run signoff/pec.toml` gives SIGNOFF PASS on that database: 29 checks pass in
   both modes at SS, TT and FF, the committed views equal the rebuilt ones, and none is pending. Every target
@@ -43,9 +43,10 @@ The figures below come from commit 491841d, whose layout `make` rebuilds bit for
 Release v1.0 carries the RTL and testbench, the constraints of both modes, the committed views in `views/`
 (LEF abstract, Liberty models for func and shift at SS, TT and FF, pin order), the flow that rebuilds the
 GDS, netlist and SPEF (`make views`), the trunk report and layout records in `runs/`, and the integration
-notes ([doc/integration.rst](doc/integration.rst)). The release is the commit that the release run
-(`make signoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder) built; the release notes
-name it once that run has passed.
+notes ([doc/integration.rst](doc/integration.rst)). **Release v1.0 is commit 3a06047**, which the release run
+(`make signoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder) built to the same layout
+and passed: SIGNOFF PASS with 30 checks and all of the project's own checks, in 21 minutes on eight threads
+for the flow and twelve for sign-off ([runs/release_excerpt.txt](runs/release_excerpt.txt)).
 
 ## Targets and results
 
