@@ -101,7 +101,7 @@ through placement, the placed-database checks (unconstrained endpoints, constrai
 macro legality, supply connections, each seen to fail on a planted input in every run), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF and the floorplan check.
 
-A whole `make ci` took 356 s on eight cores in a fresh clone with an empty HOME (commit 9a96176).
+A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME (commit 02504f1).
 
 | Target | What it does |
 |---|---|
