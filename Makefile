@@ -10,14 +10,16 @@ TOP := pec
 FUNC_SDC := constraints/pec_func.sdc
 SDC_FILES := constraints/pec_func.sdc constraints/pec_shift.sdc
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*$(1))')
+# DESIGN_JSON names another description of the design, such as the ECO's patched copy (eco/eco.mk).
+DESIGN_JSON ?= design.json
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*$(1))')
 RTL_FILES := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_INCLUDES := $(call design,d["bench"]["inc"])
 BENCH_TIMESCALE := $(call design,[d["bench"]["timescale"]])
-BENCH_PLUSARGS := $(shell python3 -c 'import json; print(*(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-MACRO_MODELS := $(wildcard rtl/models/*.sv)
+BENCH_PLUSARGS := $(shell python3 -c 'import json; print(*(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+MACRO_MODELS ?= $(wildcard rtl/models/*.sv)
 
 # ITERATIONS=N synthesizes with that parameter in place of the RTL's default, for trials into their own folder.
 ITERATIONS ?=
@@ -205,3 +207,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include scripts/postroute.mk
 include scripts/records.mk
+
+# RELEASE 1.1 ECO
+
+include eco/eco.mk
