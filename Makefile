@@ -207,6 +207,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include scripts/postroute.mk
 include scripts/records.mk
+include scripts/power.mk
 
 # RELEASE 1.1 ECO
 
