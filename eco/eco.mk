@@ -39,8 +39,82 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
-# The same script and settings as 1.0, into a folder of its own.
+# The same script and settings as 1.0, into a folder of its own, but for the setup margin. Only the
+# changed registers' cones are taken from this netlist, and they meet a placed database whose clock
+# skew and wires are fixed, so the narrow filter is mapped against a tighter clock.
+ECO_SYNTH_MARGIN_PS ?= 200
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) MACRO_MODELS="$(addprefix $(ECO_SRC)/,$(wildcard rtl/models/*.sv))"
 
 eco-synth: $(ECO_SRC)/applied
-	$(ECO_MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) synth
+	$(ECO_MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_MARGIN_PS=$(ECO_SYNTH_MARGIN_PS) synth
+
+# LAYOUT ECO ON THE 1.0 DATABASE
+# Stages on the routed 1.0 database, each saved as a database of its own under the flow variant eco1:
+# the patch (scripts/eco_patch.py), its cells placed with the start cells locked and routed incrementally
+# (eco/eco_functional.tcl), fill (eco/eco_fill.tcl), then the flow's final report and GDS steps.
+ECO_RESULTS := build/flow/results/asap7/$(TOP)/$(ECO_NAME)
+ECO_STAGE_DIR := $(ECO_DIR)/stages
+ECO_START := build/flow/results/asap7/$(TOP)/base
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME) SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_SYNTH_DIR)/pec.v
+ECO_THREADS ?= 8
+
+# The cone is cut at registers, macros, ports and the 1.0 next word that the RTL patch keeps, so that
+# the new logic never waits on a slower database net of the same function.
+ECO_PATCH_OPTIONS ?= --reuse boundary --keep-nets u_output.code_wide u_output.suppress_wide
+
+.PHONY: eco eco-patch eco-route eco-fill
+
+eco: $(ECO_STAGE_DIR)/final.done
+
+eco-patch: $(ECO_STAGE_DIR)/patch.done
+eco-route: $(ECO_STAGE_DIR)/route.done
+eco-fill: $(ECO_STAGE_DIR)/fill.done
+
+$(ECO_STAGE_DIR)/start.sha256: $(STAGE_DIR)/gds.done FORCE
+	$(call write_stamp,$(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(ECO_START)/6_final.def,)
+
+$(ECO_STAGE_DIR)/start.done: $(ECO_STAGE_DIR)/start.sha256
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	touch $@
+
+$(ECO_STAGE_DIR)/patch.sha256: $(ECO_STAGE_DIR)/start.done eco-synth FORCE
+	$(call write_stamp,$(ECO_START)/6_final.def $(ECO_SYNTH_DIR)/pec.v scripts/eco_patch.py $(ECO_STAGE_DIR)/start.sha256,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(ECO_PATCH_OPTIONS))
+
+$(ECO_STAGE_DIR)/patch.done: $(ECO_STAGE_DIR)/patch.sha256
+	python3 scripts/eco_patch.py --def $(ECO_START)/6_final.def --netlist $(ECO_SYNTH_DIR)/pec.v \
+	  --liberty $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) --prefix $(ECO_NAME) $(ECO_PATCH_OPTIONS) \
+	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch.txt
+	touch $@
+
+$(ECO_STAGE_DIR)/route.sha256: $(ECO_STAGE_DIR)/patch.done FORCE
+	$(call write_stamp,$(ECO_DIR)/patch.tcl eco/eco_functional.tcl flow/config.mk $(SDC_FILES) $(ECO_STAGE_DIR)/patch.sha256,threads $(ECO_THREADS))
+
+$(ECO_STAGE_DIR)/route.done: $(ECO_STAGE_DIR)/route.sha256
+	rm -f $(ECO_RESULTS)/eco_1_place.odb $(ECO_RESULTS)/eco_2_route.odb
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/eco_functional.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  PEC_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl run
+	test -f $(ECO_RESULTS)/eco_2_route.odb
+	touch $@
+
+$(ECO_STAGE_DIR)/fill.sha256: $(ECO_STAGE_DIR)/route.done FORCE
+	$(call write_stamp,eco/eco_fill.tcl $(ECO_STAGE_DIR)/route.sha256,)
+
+$(ECO_STAGE_DIR)/fill.done: $(ECO_STAGE_DIR)/fill.sha256
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/eco_fill.tcl RUN_LOG_NAME_STEM=eco_3_fill run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(ECO_STAGE_DIR)/final.sha256: $(ECO_STAGE_DIR)/fill.done FORCE
+	$(call write_stamp,$(ECO_STAGE_DIR)/fill.sha256,)
+
+$(ECO_STAGE_DIR)/final.done: $(ECO_STAGE_DIR)/final.sha256
+	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	touch $@
+
+include eco/tests.mk

@@ -1,0 +1,88 @@
+include = "signoff/pec.limits.toml"
+design = "build/eco/src/design.json"
+
+# Release 1.1: the functional ECO on the 1.0 routed database (eco/README.rst). The design, bench and
+# synthesized netlist are the patched copy that make eco-src and make eco-synth build.
+
+related_clocks = [["clk_core", "clk_dfe"]]
+
+[vars]
+layout = "build/flow/results/asap7/pec/eco1"
+synth = "build/eco/synth"
+views = "build/eco/views"
+start = "build/flow/results/asap7/pec/base"
+
+[files]
+synth = "$synth/pec.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["build/eco/src/rtl/models/fakeram7_64x28.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pec_shift.sdc"]
+
+[power]
+workload = "test=workload"
+
+# FROZEN 1.0 DATABASE
+# The ECO adds the patch's cells and wires and nothing else. Fill cells are physical only and are not
+# compared. No start cell is listed under except.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 is a functional ECO on the routed 1.0 database, which keeps its pins, outline, clock tree and placement"
+
+# ECO SIZE
+# Set from the patch before the layout run (build/eco/patch.txt at this commit): 1,419 cells copied from
+# the new netlist and 3 tie cells. The bounds allow 10% more cells for repair buffers, no start cell
+# removed or moved, and twice the nets that the patch creates or reconnects (1,422 new, 401 reused).
+[[goal]]
+figure = "cells_added"
+max = 1565
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3646
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dfe_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized by two flops in its own clock domain"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "pec_tx_control"
+text = ["default: state <= OFF;"]
+reason = "state has three codes and resets to OFF, so no input leads to the fourth code (2'd3)"
