@@ -13,7 +13,7 @@ rebuilds the GDS, the netlist and the SPEF from the routed database.
 
 Every measured figure below is of the final routed database, which ``make``
 builds at commit 491841d (``6_final.def``, sha256 ``9a59d71a9cfe``). Figures
-come from four sources, each named where it is used:
+come from five sources, each named where it is used:
 
 - the specification and the interface document at commit 491841d (latency,
   drain, reset lengths, windows)
@@ -23,6 +23,8 @@ come from four sources, each named where it is used:
 - the views committed at 172550e by ``make views-commit``: pin positions,
   supply straps and clock insertion
 - the records committed at 57ea17e by ``make records``: the trunk report
+- ``make power-corners`` at commit e33853b, on the same database with the
+  activity and parasitics of that sign-off run: power at SS, TT and FF
 
 
 Placement
@@ -403,28 +405,77 @@ Power
      - 13 straps for each rail on M9, 2 um wide, 10.8 um apart. VDD centres
        at x = 11.16 + 10.8 n um, from y = 2.151 to 105.579 um. VSS centres at
        x = 7.56 + 10.8 n um, from y = 2.151 to 105.760 um (n = 0 to 12)
-   * - Power at the workload, TT
-     - 69.5 mW, of which 43.7 mW in the SRAMs
-   * - Power at SS and FF
-     - Not run
    * - Static IR drop in the block
      - 2.77% on VDD (19.4 mV), 2.67% on VSS (18.7 mV) at TT, limit 3% per
        rail
 
-The supply straps are those of the LEF in the views of 172550e. The power and
-the IR drop come from the sign-off run with ``--record`` at commit 491841d
-(checks ``power`` and ``ir``). The power is taken on the testbench's sustained
-workload in func at TT, and sign-off computes it at that one corner only. The
-power at SS and FF was not run, so no figure is given for them. The IR drop
-was taken with the workload's power and ideal supplies at the 13 M9 straps of
-each rail, and its worst nodes lie at INL tables of lane 0 (VDD) and lane 2
-(VSS).
+The supply straps are those of the LEF in the views of 172550e. The IR drop
+comes from the sign-off run with ``--record`` at commit 491841d (check
+``ir``). It was taken with the workload's power at TT and ideal supplies at
+the 13 M9 straps of each rail, and its worst nodes lie at INL tables of lane 0
+(VDD) and lane 2 (VSS).
 
 The 3% is the block's share only. The drop of the SoC's grid down to pec's
 M9 straps adds to it and must be budgeted at chip level, for each of the four
 copies. The top's M9 straps must land on pec's straps, at their pitch and x
 positions, or the top must feed them from above.
 
-The SRAMs have a typical-only view. Their power (4 mW per 256x32 and 1.5 mW
-per 64x28 in the IR analysis), their timing (with a 10% derate) and so the
-power, the IR drop and the timing figures near them are estimates.
+**Power at the workload.** The figures below are the testbench's sustained
+workload in func, with clk_core at 1228.8 MHz and the same activity at every
+corner. We ran ``make power-corners`` at commit e33853b on the final database
+of 491841d, with the activity, parasitics and port loads of the sign-off run
+with ``--record`` at 491841d. At TT it gives 69.54 mW, exactly the figure of
+that run's ``power`` check.
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+   :widths: 24 14 20 22 20
+
+   * - Corner
+     - Copies
+     - Standard cells
+     - SRAMs (estimate)
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 1
+     - 21.4
+     - 35.6
+     - 57.0
+   * - SS, 0.63 V, 100 C
+     - 4
+     - 85.7
+     - 142.4
+     - 228.1
+   * - TT, 0.70 V, 25 C
+     - 1
+     - 25.9
+     - 43.7
+     - 69.5
+   * - TT, 0.70 V, 25 C
+     - 4
+     - 103.4
+     - 174.7
+     - 278.1
+   * - FF, 0.77 V, 0 C
+     - 1
+     - 33.9
+     - 52.6
+     - 86.5
+   * - FF, 0.77 V, 0 C
+     - 4
+     - 135.8
+     - 210.4
+     - 346.2
+
+FF draws the most, because nearly all of the power is dynamic and grows with
+the square of the supply. Leakage is small at every corner, 1.6 mW at SS and
+1.2 mW at TT and FF. For four copies the highest figure is 346.2 mW, at FF.
+
+The SRAM figures are estimates at every corner, and so are the totals that
+hold them. Each SRAM counts with its typical-only Liberty view plus the
+specification's power (4 mW per 256x32, 1.5 mW per 64x28), as in sign-off.
+No SRAM view exists at SS or FF, so there the SRAMs' internal and switching
+power is scaled with the square of the supply (0.81 at SS, 1.21 at FF). Their
+leakage stays at the typical 1.16 mW, which understates it at 100 C. The IR
+drop rests on the same SRAM power, and the timing near the tables on the same
+views with a 10% derate, so both are estimates as well.
