@@ -1,7 +1,8 @@
 # POWER AT SS, TT AND FF
 
 # The netlist and DEF of a routed database, with the activity, parasitics and port loads of a sign-off run on
-# that DEF. The ECO's database takes POWER_RESULTS=build/eco/layout POWER_SIGNOFF=build/signoff/pec_eco1.
+# that DEF. The 1.1 ECO's database takes POWER_RESULTS=build/flow/results/asap7/pec/eco1
+# POWER_SIGNOFF=build/signoff/pec_eco1 POWER_DIR=build/power_corners/eco1.
 POWER_RESULTS ?= build/flow/results/asap7/$(TOP)/base
 POWER_DEF ?= $(POWER_RESULTS)/6_final.def
 POWER_NETLIST ?= $(POWER_RESULTS)/6_final.v
