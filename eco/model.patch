@@ -69,7 +69,7 @@
  
      def test_zero_width_suppressed(self):
          result = self.pec.lane(1, [pm.sample_word(0, 0x4000)] * 4)
-@@ -117,6 +120,84 @@
+@@ -117,6 +120,97 @@
          self.assertNotEqual(codes[0], (0, 0))
  
  
@@ -101,36 +101,49 @@
 +    def test_case_gives_its_codes(self):
 +        # Every sample of the narrow case holds for NARROW_HOLD samples, so intervals 6j + 1 to 6j + 3 are its own.
 +        config, beats = gc.case_narrow()
-+        samples = gc.narrow_samples()
 +        for iterations in (1, 2, 3):
 +            pec = pm.Pec(iterations)
 +            for beat in config:
 +                pec.configure(beat)
 +            words = pec.burst_words(beats)
 +            history = [s for beat in beats for s in pm.beat_samples(beat)]
-+            for j, (_, _, targets) in enumerate(samples):
++            for j, (_, _, targets) in enumerate(gc.narrow_samples()):
 +                first = gc.NARROW_HOLD * j + 1
-+                window = history[first - 1:first + 3]
 +                for lane, target in enumerate(targets):
 +                    with self.subTest(iterations=iterations, sample=j, lane=lane):
-+                        result = pec.lane(lane, window)
++                        result = pec.lane(lane, history[first - 1:first + 3])
 +                        rise = pm.inl_correct(pec.inl_tables[2 * lane], result.rise_uncorrected)
 +                        fall = pm.inl_correct(pec.inl_tables[2 * lane + 1], result.fall_uncorrected)
-+                        if target[0] == "in slot":
-+                            self.assertEqual((rise - result.rise_uncorrected, fall - rise), target[1:])
-+                        elif target[0] == "slot edge":
-+                            self.assertEqual((rise, fall - rise), target[1:])
-+                            self.assertNotEqual(rise >> 10, fall >> 10)
-+                        elif target[0] == "clamp rise":
-+                            self.assertEqual(rise, 0)
-+                        else:
-+                            self.assertEqual(fall, pm.POSITION_MAX)
++                        self.assertEqual((rise, fall), target[:2])
 +                        self.assertEqual(result.suppress, fall - rise < 16)
 +                        for n in range(first, first + 3):
 +                            self.assertEqual(pm.split_word(words[n])[1][lane], (result.rise, result.fall))
 +
++    def test_case_sums(self):
++        # The sums of the correction in 1/1024 code, as the RTL forms them, carry the fractions of the targets.
++        config, beats = gc.case_narrow()
++        pec = pm.Pec()
++        for beat in config:
++            pec.configure(beat)
++        history = [s for beat in beats for s in pm.beat_samples(beat)]
++        for j, (_, _, targets) in enumerate(gc.narrow_samples()):
++            first = gc.NARROW_HOLD * j + 1
++            for lane, target in enumerate(targets):
++                if target.clamp:
++                    continue
++                result = pec.lane(lane, history[first - 1:first + 3])
++                sums = []
++                for converter, position in ((2 * lane, result.rise_uncorrected), (2 * lane + 1, result.fall_uncorrected)):
++                    entry = pec.inl_tables[converter][pm.field(position, 9, 4)]
++                    value = pm.signed(pm.field(entry, 15, 0), 16)
++                    slope = pm.signed(pm.field(entry, 27, 16), 12)
++                    sums.append(1024 * position + 16 * value + slope * (position % 16) + 512)
++                with self.subTest(sample=j, lane=lane):
++                    self.assertEqual(sums, [1024 * target.rise + target.rise_fraction,
++                                            1024 * target.fall + target.fall_fraction])
++
 +    def test_case_differs_from_release_1_0(self):
-+        # Without the rule each lane sends its pulses of 15, 0 and -1 codes and its crossed ones.
++        # Without the rule each lane sends its narrow and crossed pulses.
 +        config, beats = gc.case_narrow()
 +        for iterations in (1, 2, 3):
 +            expected = pm.edge_words(config, beats, iterations)
@@ -139,10 +152,10 @@
 +            for j, (_, _, targets) in enumerate(gc.narrow_samples()):
 +                for lane, target in enumerate(targets):
 +                    mask = (1 << (72 + lane)) | (0xFFFFFF << (24 * lane))
-+                    suppressed = target[0] in ("in slot", "slot edge") and target[2] < 16
 +                    for n in range(gc.NARROW_HOLD * j + 1, gc.NARROW_HOLD * j + 4):
 +                        with self.subTest(iterations=iterations, sample=j, lane=lane, interval=n):
-+                            self.assertEqual((expected[n] ^ release_1_0[n]) & mask != 0, suppressed)
++                            changed = (expected[n] ^ release_1_0[n]) & mask != 0
++                            self.assertEqual(changed, target.fall - target.rise < 16)
 +
 +    def test_workload_unchanged(self):
 +        config, beats = gc.case_basic()
