@@ -32,7 +32,7 @@
      return ring_core_low[ring(e - CORE_RESET_DELAY)];
    endfunction
  
-+  // Corrected fall minus rise of lane k, on the whole 12-bit positions.
++  // corrected width, slot bits included
 +  function automatic int pulse_width(logic [74:0] word, int k);
 +    return int'(word[24 * k + 12 +: 12]) - int'(word[24 * k +: 12]);
 +  endfunction
