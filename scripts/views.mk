@@ -1,8 +1,12 @@
 # HAND-OFF VIEWS
 
-VIEWS_DIR := build/views
+# VIEWS_SOURCE and VIEWS_DIR take another routed database and folder, such as the ECO's (eco/checks.mk).
+# VIEWS_GENERATOR is the command named on the first line of the timing models. The abstract keeps its own line,
+# because an ECO's abstract must equal the committed 1.0 file to the byte.
+VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_SOURCE ?= build/flow/results/asap7/pec/base
+VIEWS_GENERATOR ?= make views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 3
@@ -105,7 +109,7 @@ $(VIEWS_DIR)/pec_$(1)_$(2).lib: $(VIEWS_DIR)/pec_$(2).spef $(VIEWS_WORK)/pec_$(1
   flow/views.tcl scripts/views.mk
 	VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_WORK)/pec_$(1)_model.sdc \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
-	$$(call views_stamp,$$@,/* generated-by: make views (write_timing_model for $(1) at $(2)) */)
+	$$(call views_stamp,$$@,/* generated-by: $(VIEWS_GENERATOR) (write_timing_model for $(1) at $(2)) */)
 endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
