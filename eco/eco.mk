@@ -118,3 +118,4 @@ $(ECO_STAGE_DIR)/final.done: $(ECO_STAGE_DIR)/final.sha256
 	touch $@
 
 include eco/tests.mk
+include eco/checks.mk

@@ -64,6 +64,41 @@ max = 0
 figure = "nets_rerouted"
 max = 3646
 
+# HAND-OFF VIEWS
+# The ECO keeps the 1.0 abstract and pin table, so the views built from its database are held to the committed
+# 1.0 files. Its timing models are committed under eco/views (make eco-views-commit).
+[[rebuilt]]
+committed = "views/pec.lef"
+built = "$views/pec.lef"
+
+[[rebuilt]]
+committed = "views/pec_pins.csv"
+built = "$views/pec_pins.csv"
+
+[[rebuilt]]
+committed = "eco/views/pec_func_SS.lib"
+built = "$views/pec_func_SS.lib"
+
+[[rebuilt]]
+committed = "eco/views/pec_func_TT.lib"
+built = "$views/pec_func_TT.lib"
+
+[[rebuilt]]
+committed = "eco/views/pec_func_FF.lib"
+built = "$views/pec_func_FF.lib"
+
+[[rebuilt]]
+committed = "eco/views/pec_shift_SS.lib"
+built = "$views/pec_shift_SS.lib"
+
+[[rebuilt]]
+committed = "eco/views/pec_shift_TT.lib"
+built = "$views/pec_shift_TT.lib"
+
+[[rebuilt]]
+committed = "eco/views/pec_shift_FF.lib"
+built = "$views/pec_shift_FF.lib"
+
 # SCAN
 
 [[inserted]]
