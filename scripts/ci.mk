@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := ci-function ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco-function ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 
@@ -44,6 +44,16 @@ ci-function:
 	signoff run signoff/pec.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci \
 	  2>&1 | tee $(CI_DIR)/function.log
 	@$(call signoff_verdict,$(CI_DIR)/function.log)
+
+# RELEASE 1.1 FUNCTION
+# The ECO's patched copy of the sources gets the same function checks as 1.0, and its narrow-pulse vectors
+# must fail on the 1.0 RTL and pass on the patched RTL.
+ci-eco-function: eco-src
+	signoff validate signoff/pec_eco1.toml
+	signoff run signoff/pec_eco1.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_eco_ci \
+	  2>&1 | tee $(CI_DIR)/eco_function.log
+	@$(call signoff_verdict,$(CI_DIR)/eco_function.log)
+	$(MAKE) --no-print-directory eco-vectors-check
 
 # PLACEMENT
 
