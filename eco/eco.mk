@@ -20,14 +20,16 @@ $(ECO_DIR)/src.sha256: FORCE
 	$(call write_stamp,$$(find $(ECO_COPIED) -type f ! -name '*.pyc' | sort) $(ECO_PATCHES) eco/eco.mk,)
 
 # The copy's design.json gets the prefix on every path that names a copied file.
+# The copy is made beside the old one and swapped in at the end, so that a run reading the old copy never
+# sees a half-made one.
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	rm -rf $(ECO_SRC).new $(ECO_SRC).old
+	mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	find $(ECO_SRC).new -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
-	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
 	done
 	python3 -c 'import json, sys; \
 	  prefix = sys.argv[2] + "/"; d = json.load(open(sys.argv[1])); \
@@ -35,8 +37,11 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	  d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; d["model"] = fix(d["model"]); \
 	  b = d["bench"]; b["files"] = [fix(p) for p in b["files"]]; b["inc"] = [fix(p) for p in b["inc"]]; \
 	  b["data"] = [fix(p) for p in b["data"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2); open(sys.argv[1], "a").write("\n")' $(ECO_DESIGN) $(ECO_SRC)
-	touch $@
+	  json.dump(d, open(sys.argv[1], "w"), indent=2); open(sys.argv[1], "a").write("\n")' $(ECO_SRC).new/design.json $(ECO_SRC)
+	touch $(ECO_SRC).new/applied
+	if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
+	mv $(ECO_SRC).new $(ECO_SRC)
+	rm -rf $(ECO_SRC).old
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as 1.0, into a folder of its own, but for the setup margin. Only the
