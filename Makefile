@@ -198,6 +198,10 @@ include scripts/model_check.mk
 
 include scripts/ci.mk
 
+# EQUIVALENCE OF THE ROUTED NETLIST AND THE ECO
+
+include scripts/equivalence.mk
+
 # LAYOUT REPORTS
 
 include flow/layout.mk
