@@ -300,7 +300,9 @@ def main():
             if value in by_value and reusable(net, by_value[value]):
                 reused[net] = by_value[value]
                 continue
-            if value in constants:
+            # Only a literal constant is taken as one: a net that is constant on every pattern may still
+            # change on some other input.
+            if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
                 reused[net] = constants[value]
                 continue
         if net not in new.driver:

@@ -45,9 +45,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is a functional ECO on the routed 1.0 database, which keeps its pins, outline, clock tree and placement"
 
 # ECO SIZE
-# Set from the patch before the layout run (build/eco/patch.txt at this commit): 1,419 cells copied from
-# the new netlist and 3 tie cells. The bounds allow 10% more cells for repair buffers, no start cell
-# removed or moved, and twice the nets that the patch creates or reconnects (1,422 new, 401 reused).
+# Set from the patch before its layout was judged (commit cca9eb5): 1,419 cells copied from the new
+# netlist and 3 tie cells. The bounds allow 10% more cells for repair buffers, no start cell removed
+# or moved, and twice the nets that the patch creates or reconnects (1,422 new, 401 reused). The
+# patch then grew to 1,448 cells, when three nets that were constant only on the simulated patterns
+# were copied instead of tied (runs/eco1.rst). The bounds were left as they were set.
 [[goal]]
 figure = "cells_added"
 max = 1565
