@@ -124,3 +124,11 @@ $(ECO_STAGE_DIR)/final.done: $(ECO_STAGE_DIR)/final.sha256
 
 include eco/tests.mk
 include eco/checks.mk
+
+# ECO NETLIST AGAINST THE NEW NETLIST
+# The patch is built by simulation, so the final netlist is proved equal to the resynthesized one register
+# by register before sign-off reads it.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_STAGE_DIR)/final.done
+	$(MAKE) --no-print-directory equivalence-pairs PAIRS_GOLDEN=$(ECO_SYNTH_DIR)/pec.v \
+	  PAIRS_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_NETLIST=$(ECO_RESULTS)/6_final.v PAIRS_DIR=$(ECO_DIR)/equivalence
