@@ -14,3 +14,18 @@ pec,setup_slack_ns,0.008358
 pec,synth_cells,43361
 pec,timed_endpoints,33690
 pec,wire_length_um,171123
+pec_eco1,bench_latency_cycles,34
+pec_eco1,bench_mpulse_per_s,3686.41
+pec_eco1,cell_area_um2,7154.45
+pec_eco1,core_area_um2,14971.1
+pec_eco1,die_area_um2,16061.9
+pec_eco1,excepted_endpoints,8
+pec_eco1,exceptions,8
+pec_eco1,hold_slack_ns,0.00972
+pec_eco1,max_delays_ns,2.4414
+pec_eco1,period_ns,0.8138
+pec_eco1,power_mw,69.758
+pec_eco1,setup_slack_ns,0.007725
+pec_eco1,synth_cells,44611
+pec_eco1,timed_endpoints,33690
+pec_eco1,wire_length_um,176035
