@@ -3,22 +3,44 @@ set -euo pipefail
 
 limit=34
 out=build/latency
-top=rtl/pec.sv
+design_json=design.json
+top=
 while [ $# -gt 0 ]; do
   case $1 in
     --limit) limit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --design) design_json=$2; shift 2 ;;
     --top) top=$2; shift 2 ;;
-    *) echo "usage: $0 [--limit CYCLES] [--out DIR] [--top FILE]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--limit CYCLES] [--out DIR] [--design FILE] [--top FILE]" >&2; exit 2 ;;
   esac
 done
 
 cd "$(dirname "$0")/.."
 mkdir -p "$out"
 pattern='^(  parameter int ITERATIONS = )([0-9]+)$'
+if [ ! -f "$design_json" ]; then
+  echo "LATENCY FAIL: no design description $design_json"
+  exit 1
+fi
+
+design() {
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); print(*eval(sys.argv[1]))' "$1" "$design_json"
+}
+
+# A patched copy of the design keeps its tests and SRAM models beside its design.json.
+root=$(dirname "$design_json")
+prefix=
+if [ "$root" != . ]; then prefix=$root/; fi
 
 # SETTINGS
-# The shipped setting is the default of the top, which --top may replace by a copy to show the check failing.
+# The shipped setting is the default of the design's top file, which --top may replace by a copy to show the
+# check failing.
+design_top=$(design '[f for f in d["files"] if f.split("/")[-1] == d["top"] + ".sv"]')
+if [ "$(wc -w <<< "$design_top")" -ne 1 ]; then
+  echo "LATENCY FAIL: no single top file in $design_json"
+  exit 1
+fi
+top=${top:-$design_top}
 if [ ! -f "$top" ]; then
   echo "LATENCY FAIL: no top file $top"
   exit 1
@@ -30,9 +52,6 @@ if [ "$(wc -w <<< "$shipped")" -ne 1 ]; then
 fi
 settings=$(printf '%s\n' 1 2 3 "$shipped" | sort -nu)
 
-design() {
-  python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]))' "$1"
-}
 period=$(design '[d["clocks"][0]["period_ns"]]')
 timescale=$(design '[d["bench"]["timescale"]]')
 bench_top=$(design '[d["bench"]["top"]]')
@@ -51,11 +70,11 @@ for iterations in $settings; do
   # The copy is rewritten only when it changes, so that the simulator can skip a build whose inputs are the same.
   sed -E "s/$pattern/\1$iterations/" "$top" > "$dir/pec.sv.new"
   if cmp -s "$dir/pec.sv.new" "$dir/pec.sv"; then rm "$dir/pec.sv.new"; else mv "$dir/pec.sv.new" "$dir/pec.sv"; fi
-  rtl=$(design 'd["files"]' | sed "s|rtl/pec.sv|$dir/pec.sv|")
+  rtl=$(design 'd["files"]' | tr ' ' '\n' | awk -v top="$design_top" -v copy="$dir/pec.sv" '{ print ($0 == top ? copy : $0) }')
 
   if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$dir/obj" $includes --top-module "$bench_top" -GITERATIONS="$iterations" \
-      tests/cells/*.v rtl/models/*.sv $rtl $bench_files -o bench > "$dir/build.log" 2>&1; then
+      ${prefix}tests/cells/*.v ${prefix}rtl/models/*.sv $rtl $bench_files -o bench > "$dir/build.log" 2>&1; then
     tail -5 "$dir/build.log"
     summary+=("$label: FAIL, the bench does not build (see $dir/build.log)")
     failures=$((failures + 1))
