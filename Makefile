@@ -165,8 +165,9 @@ check:
 	signoff validate signoff/pec.toml
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
-# The sign-off command, then the project's own checks of what it does not measure. Every step runs, and the
-# target fails if any of them failed. The views are built first, because sign-off holds the committed ones to them.
+# The sign-off command, then the project's own checks of what it does not measure, first for 1.0 and then for the
+# 1.1 ECO on its own database. Every step runs, and the target fails if any of them failed. The views are built
+# first, because sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
@@ -178,6 +179,9 @@ signoff: $(STAGE_DIR)/gds.done views
 	status=0; \
 	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for step in eco eco-views; do $(MAKE) --no-print-directory $$step || status=1; done; \
+	signoff run signoff/pec_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 .PHONY: check-vt-mix check-floorplan-final
