@@ -15,4 +15,4 @@ puts [format "PATCH %s %s %.1f ps" $::env(PATHS_CHECK) $corner [get_property $pa
 report_checks -path_delay $side -to $patch -format full_clock -fields {slew cap} -digits 1
 
 # WORST PATH OF THE BLOCK
-puts [format "BLOCK %s %s %.1f ps" $::env(PATHS_CHECK) $corner [sta::worst_slack_cmd $side]]
+report_worst_slack -$side -digits 1

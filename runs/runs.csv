@@ -17,3 +17,8 @@ latency-D,RTL 6d7c55e flow margin 10 and ECO,3,GDS,,,+17.2,0,+8.0 (shift FF),0,0
 latency-E,RTL 6d7c55e flow 2 um M8/M9,3,GDS,,,+8.4,0,+9.7,0,0,latency_pass.rst
 latency-F,RTL 6d7c55e flow ECO under 16 ps,3,GDS,,,+23.3,0,+5.6 (shift FF),0,0,latency_pass.rst
 latency-G,RTL 6d7c55e flow 4609d11,3,GDS (signed off at 491841d),45216,6994,+8.4,0,+9.7,0,0,latency_pass.rst
+eco1-A,382ddea+ (compare of clamped codes),3,ECO placement,,,-167.8 (through the patch),,,,,eco1.rst
+eco1-B,382ddea+ (parallel form; cut at equal nets),3,ECO placement,,,-129.2 (through the patch),,,,,eco1.rst
+eco1-C,382ddea+ (cut at registers and kept word),3,ECO placement,,,-36.9 (through the patch),,,,,eco1.rst
+eco1-D,cca9eb5,3,GDS (sign-off equiv failed),,,+8.5 (+15.4 through the patch at placement),,+9.7,,,eco1.rst
+eco1-E,a55334d,3,GDS (signed off),46664,7154,+7.7 (+29.7 through the patch),0,+9.7,0,0,eco1.rst
