@@ -21,4 +21,4 @@ eco1-A,382ddea+ (compare of clamped codes),3,ECO placement,,,-167.8 (through the
 eco1-B,382ddea+ (parallel form; cut at equal nets),3,ECO placement,,,-129.2 (through the patch),,,,,eco1.rst
 eco1-C,382ddea+ (cut at registers and kept word),3,ECO placement,,,-36.9 (through the patch),,,,,eco1.rst
 eco1-D,cca9eb5,3,GDS (sign-off equiv failed),,,+8.5 (+15.4 through the patch at placement),,+9.7,,,eco1.rst
-eco1-E,a55334d,3,GDS (signed off),46664,7154,+7.7 (+29.7 through the patch),0,+9.7,0,0,eco1.rst
+eco1-E,a55334d,3,GDS (signed off),46664,7154,+7.7 (+29.7 through the patch),0,+9.7,,0,eco1.rst
