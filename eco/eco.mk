@@ -63,6 +63,11 @@ ECO_START := build/flow/results/asap7/$(TOP)/base
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME) SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_SYNTH_DIR)/pec.v
 ECO_THREADS ?= 8
 
+# The filter's cells are seeded west of the first x, and no new cell is placed east of the second, in um
+# (eco/eco_functional.tcl).
+ECO_EAST_LIMIT_UM ?= 142.0
+ECO_EAST_KEEPOUT_UM ?= 145.5
+
 # The cone is cut at registers, macros, ports and the 1.0 next word that the RTL patch keeps, so that
 # the new logic never waits on a slower database net of the same function.
 ECO_PATCH_OPTIONS ?= --reuse boundary --keep-nets u_output.code_wide u_output.suppress_wide
@@ -94,12 +99,13 @@ $(ECO_STAGE_DIR)/patch.done: $(ECO_STAGE_DIR)/patch.sha256
 	touch $@
 
 $(ECO_STAGE_DIR)/route.sha256: $(ECO_STAGE_DIR)/patch.done FORCE
-	$(call write_stamp,$(ECO_DIR)/patch.tcl eco/eco_functional.tcl flow/config.mk $(SDC_FILES) $(ECO_STAGE_DIR)/patch.sha256,threads $(ECO_THREADS))
+	$(call write_stamp,$(ECO_DIR)/patch.tcl eco/eco_functional.tcl flow/config.mk $(SDC_FILES) $(ECO_STAGE_DIR)/patch.sha256,threads $(ECO_THREADS) east $(ECO_EAST_LIMIT_UM) $(ECO_EAST_KEEPOUT_UM))
 
 $(ECO_STAGE_DIR)/route.done: $(ECO_STAGE_DIR)/route.sha256
 	rm -f $(ECO_RESULTS)/eco_1_place.odb $(ECO_RESULTS)/eco_2_route.odb
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/eco_functional.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  PEC_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl run
+	  PEC_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl PEC_ECO_EAST_LIMIT=$(ECO_EAST_LIMIT_UM) \
+	  PEC_ECO_EAST_KEEPOUT=$(ECO_EAST_KEEPOUT_UM) run
 	test -f $(ECO_RESULTS)/eco_2_route.odb
 	touch $@
 
@@ -132,3 +138,5 @@ include eco/checks.mk
 eco-equivalence: $(ECO_STAGE_DIR)/final.done
 	$(MAKE) --no-print-directory equivalence-pairs PAIRS_GOLDEN=$(ECO_SYNTH_DIR)/pec.v \
 	  PAIRS_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_NETLIST=$(ECO_RESULTS)/6_final.v PAIRS_DIR=$(ECO_DIR)/equivalence
+
+include eco/proof.mk

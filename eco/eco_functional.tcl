@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_start.odb eco_0_start.sdc
 source $::env(PEC_ECO_PATCH)
 
+proc setting_or { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -80,7 +87,23 @@ proc pec_pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# The strip east of the last M9 straps (VDD at 140.76 um, VSS at 137.16 um) is fed only sideways, and
+# the output region's clock tree runs there. Only the cells that drive the edge word registers are
+# seeded in it. The rest of the filter is held west of PEC_ECO_EAST_LIMIT, beside the INL terms that
+# feed it.
+set east_limit [expr { int([setting_or PEC_ECO_EAST_LIMIT 1e9] * [$block getDbUnitsPerMicron]) }]
+set register_drivers {}
+foreach { register pin net_name } $eco_register_pins {
+  lappend register_drivers [[[$block findNet $net_name] getFirstOutput] getInst]
+}
+
+# A gate that drives an edge word register starts on the register, so that its short net to the D pin
+# runs beside the register's clock pin and not along the output region's clock wires.
 set places [dict create]
+foreach { register pin net_name } $eco_register_pins {
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  dict set places [$driver getName] [pec_pin_center [[$block findInst $register] findITerm $pin]]
+}
 for { set round 0 } { $round < 20 } { incr round } {
   foreach inst $new_cells {
     set sum_x 0
@@ -108,8 +131,15 @@ for { set round 0 } { $round < 20 } { incr round } {
         incr count
       }
     }
+    if { $inst in $register_drivers } {
+      continue
+    }
     if { $count > 0 } {
-      dict set places [$inst getName] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+      set x [expr { $sum_x / $count }]
+      if { $inst ni $register_drivers && $x > $east_limit } {
+        set x $east_limit
+      }
+      dict set places [$inst getName] [list $x [expr { $sum_y / $count }]]
     }
   }
 }
@@ -123,7 +153,20 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The outermost columns at the east edge are the farthest from every strap, so the patch is kept out of
+# them while it is legalized. The blockage is removed again afterwards.
+set keepout_x [setting_or PEC_ECO_EAST_KEEPOUT ""]
+set keepout {}
+if { $keepout_x != "" } {
+  set core [$block getCoreArea]
+  set keepout [odb::dbBlockage_create $block [expr { int($keepout_x * [$block getDbUnitsPerMicron]) }] \
+    [$core yMin] [$core xMax] [$core yMax]]
+}
+
 detailed_placement
+if { $keepout != {} } {
+  odb::dbBlockage_destroy $keepout
+}
 check_placement -verbose
 
 # TIMING AT PLACEMENT
