@@ -24,8 +24,8 @@ pec_eco1,exceptions,8
 pec_eco1,hold_slack_ns,0.00972
 pec_eco1,max_delays_ns,2.4414
 pec_eco1,period_ns,0.8138
-pec_eco1,power_mw,69.758
-pec_eco1,setup_slack_ns,0.007725
+pec_eco1,power_mw,69.7551
+pec_eco1,setup_slack_ns,0.007611
 pec_eco1,synth_cells,44611
 pec_eco1,timed_endpoints,33690
-pec_eco1,wire_length_um,176035
+pec_eco1,wire_length_um,176093
