@@ -274,3 +274,82 @@ and their outcome follow.
      - ``make records`` writes them from the routed database into ``runs/``.
      - ``make records``, ``make trunk_report``
      - passes: enables at least 379.8 ps of setup slack at SS
+
+Release 1.1 review
+==================
+
+The narrow-pulse rule of release 1.1 was worked through the routed 1.0
+database before the ECO was run. Each hazard below has the case that shows it,
+the answer in the ECO and the check that covers it. The status gives the
+result of the ECO's sign-off run recorded in ``runs/signoff.csv`` under
+``pec_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 35 18 10
+
+   * - ID
+     - Case
+     - Outcome in this design
+     - Covered by
+     - Status
+   * - E1
+     - A compare of the clamped codes follows the correction's adders and
+       clamp in series. Placed on the 1.0 database it missed setup at SS by
+       167.8 ps, and by 129.2 ps when it reused the database's own sums.
+     - The lane decides narrow from the sums' terms in parallel with the
+       correction. The cone is cut only at registers, SRAMs, ports and the
+       kept 1.0 next word, and the filter is synthesized with a 200 ps
+       margin.
+     - sign-off ``slack``, ``eco/eco_timing.tcl``
+     - passes: +20.7 ps through the patch at SS
+   * - E2
+     - The parallel form must equal the rule in every clamp case and at
+       every fraction borrow. Legal inputs never reach the clamp cases,
+       because a narrow pulse's edges lie far from both ends of the range.
+     - The tight vectors put the sums within 1/1024 code of the decision,
+       with and without a borrow. The clamp cases are covered by a proof
+       over every value of the terms.
+     - ``+test=narrow``, ``make check-narrow-proof``
+     - passes
+   * - E3
+     - The edge word register's reset moves into the next-word logic, so a
+       lost reset term would leave the word unknown after reset.
+     - The 1.0 next word, reset included, is kept as a net and cleared by
+       the filter. Reset sets every suppress bit and clears the codes as in
+       1.0.
+     - ``make eco-checks`` (four-state reset check), reset runs of the bench
+     - passes
+   * - E4
+     - The patch must not disturb the signed-off layout: pins, outline,
+       clock tree and placement of every 1.0 cell.
+     - New cells are legalized with every start cell locked, and only new
+       and reconnected nets are rerouted.
+     - sign-off ``frozen`` and ``goals``
+     - passes: 1,448 cells added, none removed, moved or resized
+   * - E5
+     - The ECO script matches nets by simulation, so a false match would
+       change the function.
+     - The final netlist is proved against the resynthesized netlist and
+       compared with the patched RTL.
+     - sign-off ``equiv`` and ``rtl``, ``make eco-equivalence``
+     - passes. A first database failed ``equiv`` on 10 registers, from
+       three nets tied as constants that were constant only on the
+       simulated patterns
+   * - E6
+     - An integrator's abstract must not change.
+     - The ECO's LEF and pin table are rebuilt and held equal to the 1.0
+       views. Only the timing models change (``eco/views``).
+     - sign-off ``rebuilt``
+     - passes: 8 of 8
+   * - E7
+     - The patch adds about 1,450 cells to a full output region. Its free
+       sites lie east of the last M9 straps, and its new wires run beside
+       the output clock leaves.
+     - The filter is seeded west of x = 142 um, no new cell goes east of
+       145.5 um, and each gate that drives an edge word register starts
+       on it. Seven placements were tried (``runs/eco1.rst``).
+     - ``make eco-checks`` (IR, trunk comparison), sign-off ``ir``
+     - IR passes (2.97% VDD in the own check, 2.77% in sign-off). The
+       output region's insertion moves 1.1 ps at SS against 1.0, above
+       the 1 ps expected of a frozen tree, and stays open

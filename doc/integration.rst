@@ -479,3 +479,68 @@ power is scaled with the square of the supply (0.81 at SS, 1.21 at FF). Their
 leakage stays at the typical 1.16 mW, which understates it at 100 C. The IR
 drop rests on the same SRAM power, and the timing near the tables on the same
 views with a 10% derate, so both are estimates as well.
+
+
+Release 1.1
+===========
+
+Release 1.1 suppresses narrow and crossed pulses (*pec interface*, section Edge
+word). It is a functional ECO on the routed 1.0 database, so nothing changes
+at the pins:
+
+- The abstract and the pin order are those of 1.0. Sign-off rebuilds the
+  ECO's LEF and pin table and holds them equal to the committed
+  ``views/pec.lef`` and ``views/pec_pins.csv``.
+- Ports, pin shapes, outline, supply straps, clock tree and the placement of
+  every 1.0 cell are unchanged (sign-off ``frozen``, 6 of 6 items).
+- Latency (33 and 34 core cycles) and throughput (3686.4 Mpulse/s) are
+  unchanged.
+- The six timing models of 1.1 are committed under ``eco/views/``. Their port
+  arcs stay within 0.49 ps of the flat ECO database at SS and FF
+  (``make eco-views-commit``, which runs the model check first). They replace
+  the 1.0 models in ``views/``.
+- The edge word differs only for a valid pulse whose corrected fall lies less
+  than 16 codes after its corrected rise. 1.1 sends it with both codes 0 and
+  its suppress bit at 1, where 1.0 sends the codes.
+
+``make eco`` rebuilds the 1.1 database from the 1.0 one (see
+``eco/README.rst``), and ``make eco-views`` its GDS, netlist, SPEF and
+models. The figures of 1.1 below are from its sign-off run with ``--record``
+at commit c307a34 (``runs/eco1_signoff_excerpt.txt``) and from ``make
+power-corners`` on the same database and run.
+
+.. list-table:: Release 1.1 against 1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Worst setup at SS (reset port maximum delay)
+     - +8.4 ps
+     - +7.6 ps
+   * - Worst hold (func and shift, FF)
+     - +9.7 ps
+     - +9.7 ps
+   * - Static IR drop, worst rail
+     - 2.77%
+     - 2.77%
+   * - Cells placed
+     - 45,216
+     - 46,664
+   * - Power at the workload, SS, one copy (estimate)
+     - 57.0 mW
+     - 57.3 mW
+   * - Power at the workload, TT, one copy (estimate)
+     - 69.5 mW
+     - 69.8 mW
+   * - Power at the workload, FF, one copy (estimate)
+     - 86.5 mW
+     - 86.8 mW
+   * - Power at the workload, FF, four copies (estimate)
+     - 346.2 mW
+     - 347.3 mW
+
+The 1.1 power figures hold the SRAMs in the same way as the 1.0 figures, so
+they are estimates too. The standard cells of the patch add 0.2 to 0.4 mW a
+copy.

@@ -255,8 +255,23 @@ before the lane's own.
 Corrected codes saturate at 0x000 and 0xBFF. A suppressed lane sends 0x000 for
 both codes with its suppress bit at 1. Corrected codes of a valid pulse may
 cross (fall not later than rise), because the two converters have different
-INL tables. They are sent as they are, and suppression is decided before the
-correction.
+INL tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Corrected fall - rise
+     - Edge word of a valid pulse
+   * - 16 codes or more
+     - Both releases send the corrected codes, suppress bit 0.
+   * - Below 16 codes, crossed included
+     - Release 1.1 sends 0x000 for both codes with the suppress bit at 1.
+       Release 1.0 sends the corrected codes, suppress bit 0.
+
+The difference is taken on the 12-bit positions, slot bits included, so a
+rise at 0x3F8 and a fall at 0x408 are 16 codes apart. The other suppression
+causes are decided before the correction, as in release 1.0.
 
 
 Stream protocol

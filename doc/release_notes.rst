@@ -124,3 +124,85 @@ eight threads and the sign-off command on twelve. Its excerpt is in
 An earlier release run of the same commit, in a clone with no locked limits
 beside it, also passed (29 checks, lock not applicable) in 19 minutes 21
 seconds.
+
+
+======================
+pec release notes, 1.1
+======================
+
+Release 1.1 suppresses narrow and crossed pulses. A lane's pulse is also
+suppressed when its corrected fall code minus its corrected rise code, both as
+12-bit positions, is below 16 fine codes (about 4.2 ps). Such a pulse is sent
+with both codes 0 and its suppress bit at 1. Release 1.0 sends it as it is.
+Ports, pins, outline, latency, throughput and configuration are unchanged.
+
+The change is a functional ECO on the routed 1.0 database (``eco/README.rst``).
+The 1.0 RTL, flow and views stay as they are, so ``make`` still rebuilds the
+1.0 database bit for bit, and the RTL and test changes are patches in
+``eco/`` that ``make eco-src`` applies to a copy.
+
+What changed
+============
+
+- Each lane decides narrowness from the terms of its two INL sums, in
+  parallel with the correction, and the edge word register clears a narrow
+  lane. A compare of the clamped codes after the correction missed setup by
+  168 ps on the placed database.
+- The bench has a twelfth run, ``+test=narrow``, with vectors at the rule's
+  edge on every lane. It fails on the 1.0 RTL and passes on 1.1
+  (``make eco-vectors-check``). The model, the vector generator and the
+  vectors whose expected words change are patched too.
+- The 1.1 timing models are in ``eco/views/``. The LEF abstract and the pin
+  order are those of ``views/``.
+
+Figures
+=======
+
+From the sign-off run of ``signoff/pec_eco1.toml`` recorded at commit c307a34
+(ECO database 6_final.def sha256 8d4973617370) and the project's own checks
+on the same database. ``runs/eco1.rst`` has the ECO's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cells added, removed, resized, moved
+     - 1,448, 0, 0, 0 (sign-off ``frozen``: ports, pins, pin order, outline,
+       clock tree and placement of 1.0 unchanged)
+   * - Nets rerouted
+     - 1,854
+   * - Setup slack, func SS
+     - +7.6 ps (reset port maximum delay), +20.7 ps through the patch
+   * - Hold slack, every mode and corner
+     - +9.7 ps (func and shift FF), +54.6 ps through the patch
+   * - Static IR drop
+     - 2.77% (sign-off), 2.97% VDD and 2.72% VSS (own check)
+   * - Trunk taps, spread, insertion, skew
+     - 107.1 to 116.3 ps, 9.2 ps, 250.3 ps, 15.1 ps (SS)
+   * - Power at the workload, TT
+     - 69.8 mW, of which 43.7 mW in the SRAMs
+   * - Coverage, mutants
+     - 100% lines and branches, 29 of 30 and 20 of 20
+
+What is open
+============
+
+- The output region's clock insertion is 1.1 ps later at SS than in 1.0,
+  where a frozen tree should move less than 1 ps (``signoff/pending``). No
+  clock wire moved. The new wires beside the output clock leaves add
+  coupling, and seven placements of the patch did not bring it below 1 ps.
+- Everything that is open in 1.0 stays open: the size below the plan, the
+  surviving mutant at lane 1's clock gate, the SRAM estimates, and the slot
+  codes and latency to be agreed with the converter array and the DPD
+  alignment.
+
+Rebuilding both releases
+========================
+
+From a clean checkout, ``make signoff`` rebuilds 1.0 to GDS, runs its
+sign-off and own checks, then builds the ECO on that database (``make eco``),
+its views, its sign-off (``signoff/pec_eco1.toml``) and its own checks
+(``make eco-checks``). ``make eco`` alone builds the 1.1 database once the
+1.0 database exists.

@@ -208,9 +208,23 @@ the lane is disabled, or when it is empty before correction.
 
 The empty flag is taken from the uncorrected rise and fall and is pipelined
 alongside the correction. The two converters of a lane have different INL
-tables, so corrected codes are not on a common scale and may cross. Crossed
-corrected codes of a valid pulse are sent as they are. A suppressed lane sends
-both codes as 0.
+tables, so corrected codes are not on a common scale and may cross. A
+suppressed lane sends both codes as 0.
+
+Release 1.1 also suppresses a pulse that is narrow after correction. With
+rise and fall the corrected 12-bit positions (slot bits included):
+
+::
+
+   NARROW_CODES = 16                              (about 4.2 ps)
+   narrow[k]    = (fall - rise) < NARROW_CODES    (signed, crossed codes included)
+   suppress[k]  = ~interval_valid | ~LANE_ENABLE[k] | empty | narrow[k]
+
+Release 1.0 has no narrow term, so it sends crossed and narrow corrected
+codes of a valid pulse as they are. The lane decides narrow from the two INL
+sums in parallel with the correction, which is exact for every clamp case (see
+the ECO notes in ``eco/README.rst``). Latency and throughput are the same in
+both releases.
 
 
 Fixed-point formats

@@ -4,8 +4,9 @@ Release 1.1 ECO: narrow and crossed pulses
 Release 1.1 suppresses a pulse whose corrected fall lies less than 16 codes after its corrected rise
 (``eco/README.rst``). We made the change as a functional ECO on the routed 1.0 database (6_final.def
 sha256 9a59d71a9cfe), with the RTL and test changes as patches in ``eco/``. The database that was
-signed off is ``build/flow/results/asap7/pec/eco1/6_final.def`` (sha256 087d465185a3), built by
-``make eco`` at commit a55334d. Its sign-off run is in ``runs/eco1_signoff_excerpt.txt``.
+signed off is ``build/flow/results/asap7/pec/eco1/6_final.def`` (sha256 8d4973617370), built by
+``make eco`` at commit c307a34. Its sign-off run with ``--record`` is in
+``runs/eco1_signoff_excerpt.txt``.
 
 Result
 ------
@@ -24,7 +25,7 @@ Result
      - sign-off ``frozen``
    * - Nets rerouted
      - 
-     - 1,850
+     - 1,854
      - sign-off ``frozen``
    * - Frozen items (ports, pins, pin order, outline, clock tree, placement)
      - 
@@ -40,11 +41,11 @@ Result
      - sign-off ``placement``
    * - Worst setup, func SS
      - +8.4 ps
-     - +7.7 ps
+     - +7.6 ps
      - reset port maximum delay, both
    * - Worst setup through the patch, func SS
      - 
-     - +29.7 ps
+     - +20.7 ps
      - ``eco/eco_timing.tcl``
    * - Worst hold, func and shift FF
      - +9.7 ps
@@ -52,7 +53,7 @@ Result
      - the same scan path in ``u_unpack``
    * - Worst hold through the patch, func FF
      - 
-     - +56.6 ps
+     - +54.6 ps
      - ``eco/eco_timing.tcl``
    * - Static IR drop, worst rail
      - 2.77%
@@ -69,21 +70,26 @@ cell of 1.0 was removed or resized, and no repair round was needed after routing
 parasitics showed no setup or hold miss. The timing figures through the patch are from
 ``eco/eco_timing.tcl`` on sign-off's SS and FF parasitics of the same DEF.
 
-The worst setup path through the patch ends at ``u_output.edge_code[51]``. It is the 1.0
-correction of lane 2's rise edge (arriving at 915.2 ps) followed by one AND2 of the patch, so the
-filter itself is off the critical path (func SS, sign-off's parasitics of the recorded database)::
+The worst setup path through the patch is the filter's own, from lane 0's fall terms through
+the narrow decision and its fanout to ``u_output.edge_code[22]`` (func SS, sign-off's parasitics of
+the recorded database)::
 
-   remap1224/Y (OA21x2_ASAP7_75t_R)              43.8   915.2 ^
-   eco1_cell_1394/Y (AND2x2_ASAP7_75t_SL)        22.7   937.9 ^
-   u_output.edge_code[51]$_DFF_P_/D                     938.4 ^
-   data required time                                   968.1
-   slack (MET)                                           29.7
+   g_lane[0].u_lane.u_inl_fall.value_product[1]$_DFF_P_/QN     128.2   371.4 v
+   ... 20 gates of the filter ...
+   eco1_cell_920/Y (OR2x6_ASAP7_75t_SL)                           31.0   864.6 v
+   eco1_cell_1423/Y (INVx8_ASAP7_75t_SL)                          17.5   882.1 ^
+   eco1_cell_1425/Y (BUFx2_ASAP7_75t_R)                           44.8   927.0 ^
+   eco1_cell_1424/Y (AND2x2_ASAP7_75t_SL)                         20.4   947.3 ^
+   u_output.edge_code[22]$_DFF_P_/D                                       947.4 ^
+   data required time                                                     968.0
+   slack (MET)                                                             20.7
 
 Trials
 ------
 
 Each trial was judged at placement from the ECO script's own report (``estimate_parasitics
--placement`` on the routed 1.0 database with the patch placed), and only the last was signed off.
+-placement`` on the routed 1.0 database with the patch placed). Trial E was the first to be signed
+off, and trial J (below) is the database of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +124,8 @@ Each trial was judged at placement from the ECO script's own report (``estimate_
      - As D, with only literal constants tied
      - 1,448
      - +15.4 ps
-     - SIGNOFF PASS, +29.7 ps through the patch with extracted parasitics.
+     - SIGNOFF PASS, +29.7 ps through the patch with extracted parasitics, own IR and trunk
+       checks failed (below).
 
 Trial D's layout passed ``frozen``, ``slack`` and ``electrical``, but its whole sign-off run failed
 ``equiv``: 10 of 8,242 registers' next states differed from the resynthesized netlist
@@ -127,6 +134,70 @@ tied three nets of the new netlist to constants, because they were constant on a
 patterns, although they are not constant. The script now ties only the new netlist's literal constants, and ``make eco-equivalence``
 proves the ECO netlist equal to the resynthesized one register by register (16,917 points) before
 sign-off reads it.
+
+Placement for the supply and the clock
+--------------------------------------
+
+Trial E passed sign-off, but two of the project's own checks failed on it. The IR check (vectorless,
+10% input activity, SS) read 3.93% on VDD and 3.62% on VSS, against 2.76% and 2.55% in 1.0, at
+the patch's cells on the east edge (146.5, 22.4 um). The free sites of the output region lie in the
+strip east of the last M9 straps (VDD at 140.76 um, VSS at 137.16 um), which is fed only
+sideways, and the legalizer had filled it. The trunk comparison found the output region's
+insertion 1.5 ps later at SS than in 1.0. No clock wire had moved, but new wires beside the output
+clock leaves raised their extracted capacitance by 8 to 36%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 14 18
+
+   * - Trial
+     - Placement of the patch
+     - Setup at placement
+     - Own IR check (VDD, VSS)
+     - Output insertion against 1.0 (SS)
+   * - E
+     - seeds at the mean of the placed neighbours
+     - +15.4 ps
+     - 3.93%, 3.62%
+     - +1.5 ps
+   * - F
+     - filter seeded west of 137 um
+     - -66.6 ps
+     - 2.79%, 2.58%
+     - not run
+   * - G
+     - filter seeded west of 142 um
+     - +14.2 ps
+     - 3.26%, 3.61%
+     - not run
+   * - H
+     - as G, no new cell east of 145.5 um
+     - +15.9 ps
+     - 2.82%, 2.79%
+     - +1.3 ps
+   * - I
+     - as H, new nets east of 142.5 um at double spacing
+     - +15.9 ps
+     - 2.82%, 2.79%
+     - +3.5 ps (FF)
+   * - J
+     - as H, each gate that drives an edge word register seeded on it
+     - -3.9 ps
+     - 2.97%, 2.72%
+     - +1.1 ps
+   * - K
+     - as J, filter seeded west of 140 um
+     - +1.7 ps
+     - 3.13%, 3.27%
+     - +1.0 ps
+
+Trial F met the supply but had no free sites near its seeds, so the legalizer moved cells by up to
+17.5 um. Trial I made the router reroute 14 clock nets of the output region to keep the new spacing,
+which moved the output tap by 1.5 ps. We kept trial J. Its setup at placement is an estimate on the
+routed database; sign-off's parasitics give the figures above. The output insertion still moves by
+1.1 ps at SS (0.7 ps at TT, 0.6 ps at FF), above the 1 ps that a frozen tree should hold, and the
+trunk comparison fails on it. Every clock wire is routed as in 1.0, and every target of the trunk
+report still passes (the output region's insertion is 241.3 ps at SS, against 350 ps).
 
 Other faults on the way:
 

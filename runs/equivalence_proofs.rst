@@ -197,19 +197,18 @@ the RTL's.
 What failed or went unchecked
 -----------------------------
 
-- The ECO's routed netlist is not proved. It lies at
-  ``build/flow/results/asap7/pec/eco1/6_final.v`` (sha256 ``3094b3494f87``, DEF
-  ``6856e341f3f0``), not at ``build/eco/layout``. Against the patched RTL, with the stages of
-  ``build/eco/synth`` or of ``build/equivalence_eco/synth`` as hints, the proof ended without an
-  answer (exit 2) after 13 and 14 minutes. Both times the hints left 10 points of the edge word
-  open, among them ``edge_code[12:15]`` and ``edge_code[60:63]``.
-- Register by register, that netlist differs from both synthesized netlists of the patched copy
-  in exactly these 10 next states: ``u_output.edge_code[12:15]``, ``u_output.edge_code[60:63]``,
-  ``u_output.edge_suppress[0]`` and ``u_output.edge_suppress[2]``. These are the low fall bits and
-  the suppress bit of lanes 0 and 2 (lane 1 is equal). The witnesses set the rise correction's
-  ``product_high``, ``value_product`` and ``position_product`` of those lanes. No run showed the
-  difference at a port, so it is not known whether such register states are reachable. The 1.1
-  database must be mended or proved before release.
+- The ECO's first routed netlist (DEF ``6856e341f3f0``) was not proved. Against the patched RTL the
+  proof ended without an answer (exit 2) after 13 and 14 minutes, and register by register it
+  differed from the synthesized patched netlists in 10 next states (``u_output.edge_code[12:15]``,
+  ``[60:63]``, ``edge_suppress[0]`` and ``[2]``). The cause was in the ECO script, which had tied
+  three nets to constants that were constant only on its simulated patterns (``runs/eco1.rst``,
+  trial D). With that fixed, the released ECO netlist (DEF ``8d4973617370``) is proved in two
+  steps. ``make eco-equivalence`` proves it equal to ``build/eco/synth/pec.v`` register by register
+  (16,917 points in 4 s), and ``make equivalence-final FINAL_NETLIST=build/eco/synth/pec.v
+  DESIGN_JSON=build/eco/src/design.json FINAL_EQUIVALENCE_HINTS=build/eco/synth/stages`` proves
+  that netlist equal to the patched RTL at its 76 outputs and 351 SRAM inputs (439 points in
+  73 s, exit 0). Sign-off's ``rtl`` check on the ECO netlist rests 1,249 of 25,147 points on
+  random cycles, as it does for 1.0.
 - ``make ci-equivalence`` itself was not run. The placed netlist in the table was written from
   the current placed DEF by the CI check script with the functional constraints, into
   ``build/equivalence_final_placed``, and proved with ``FINAL_NETLIST`` pointing at it. The older

@@ -21,4 +21,10 @@ eco1-A,382ddea+ (compare of clamped codes),3,ECO placement,,,-167.8 (through the
 eco1-B,382ddea+ (parallel form; cut at equal nets),3,ECO placement,,,-129.2 (through the patch),,,,,eco1.rst
 eco1-C,382ddea+ (cut at registers and kept word),3,ECO placement,,,-36.9 (through the patch),,,,,eco1.rst
 eco1-D,cca9eb5,3,GDS (sign-off equiv failed),,,+8.5 (+15.4 through the patch at placement),,+9.7,,,eco1.rst
-eco1-E,a55334d,3,GDS (signed off),46664,7154,+7.7 (+29.7 through the patch),0,+9.7,,0,eco1.rst
+eco1-E,a55334d,3,GDS (signed off; own IR and trunk checks failed),46664,7154,+7.7 (+29.7 through the patch),0,+9.7,,0,eco1.rst
+eco1-F,a55334d+ (filter west of 137 um),3,ECO placement,,,-66.6 (through the patch),,,,,eco1.rst
+eco1-G,a55334d+ (filter west of 142 um),3,ECO placement,,,+14.2 (through the patch),,,,,eco1.rst
+eco1-H,a55334d+ (as G; keep-out east of 145.5 um),3,GDS (slack and parasitics only),,,+15.9 (through the patch at placement),,,,,eco1.rst
+eco1-I,a55334d+ (as H; double spacing),3,GDS (slack and parasitics only),,,+15.9 (through the patch at placement),,,,,eco1.rst
+eco1-J,c307a34,3,GDS (signed off),46664,7154,+7.6 (+20.7 through the patch),0,+9.7,,0,eco1.rst
+eco1-K,1cdc2e3+ (as J; filter west of 140 um),3,GDS (slack and parasitics only),,,+1.7 (through the patch at placement),,,,,eco1.rst
