@@ -54,6 +54,7 @@ ci-eco-function: eco-src
 	  2>&1 | tee $(CI_DIR)/eco_function.log
 	@$(call signoff_verdict,$(CI_DIR)/eco_function.log)
 	$(MAKE) --no-print-directory eco-vectors-check
+	$(MAKE) --no-print-directory check-narrow-proof
 
 # PLACEMENT
 
