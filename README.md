@@ -6,39 +6,62 @@ clk_core = 1228.8 MHz. Each of three lanes moves its pulse center by the carrier
 Farrow interpolator, maps the interpolated amplitude to a width through an arcsin table, composes the two
 edges and corrects each one with its converter's INL table. The block is one flat level in ASAP7 with nine
 SRAMs, a regionally gated clock trunk and 16 scan chains, signed off at SS 0.63 V 100 C in the modes func
-and shift.
+and shift. Release 1.1 also suppresses a pulse whose corrected edges lie less than 16 fine codes apart.
 
 ![routed layout](runs/pec_routed.png)
 
 ## Status
 
-The figures below come from commit 491841d, whose layout `make` rebuilds bit for bit (6_final.def sha256
-9a59d71a9cfe). The recorded sign-off run is in [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt) and
-`runs/signoff.csv`. Release v1.0 (commit 3a06047) is described in [doc/release_notes.rst](doc/release_notes.rst).
+Two releases are built from this repository. Release 1.0 is the signed-off block, and `make` rebuilds its
+routed database bit for bit (6_final.def sha256 9a59d71a9cfe, first built at commit 491841d). Release 1.1
+suppresses narrow and crossed pulses and is made as a functional ECO on that database (`eco/`,
+[eco/README.rst](eco/README.rst)); `make eco` rebuilds it (6_final.def sha256 8d4973617370 at commit
+c307a34). The 1.0 figures below are from 491841d, the 1.1 figures from c307a34, each with its recorded
+sign-off run ([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
+[runs/eco1_signoff_excerpt.txt](runs/eco1_signoff_excerpt.txt), `runs/signoff.csv`).
 
-- **Signed off.** `signoff run signoff/pec.toml` gives SIGNOFF PASS on that database: 29 checks pass in
-  both modes at SS, TT and FF, the committed views equal the rebuilt ones, and none is pending. Every target
-  of the specification that the command does not measure is met by the project's own checks, which `make
-  signoff` runs after it.
+- **1.0 signed off.** `signoff run signoff/pec.toml` gives SIGNOFF PASS (29 checks, both modes, SS, TT and
+  FF), again when rerun with `--record` before the 1.1 release (same figures), and every own check that
+  `make signoff` runs after it passes.
+- **1.1 passes sign-off, with one own check open.** `signoff run signoff/pec_eco1.toml --record` gives
+  SIGNOFF PASS (30 checks): the 1.0 database's ports, pins, pin order, outline, clock tree and placement
+  are unchanged, 1,448 cells were added and none removed, moved or resized, and the 1.1 LEF and pin table
+  equal the 1.0 views. Every own check on the ECO database passes (`make eco-checks`: latency, four-state
+  reset, clock gates, scan shift, IR, layers, Vt mix, floorplan, trunk report, views, models) except the
+  trunk comparison with 1.0. The output region's clock insertion moved 1.1 ps at SS, where a frozen tree
+  should move less than 1 ps. No clock wire moved; the new wires beside the output clock leaves add
+  coupling. Seven placements of the patch were tried ([runs/eco1.rst](runs/eco1.rst)), and the miss stands
+  in `signoff/pending`. By the project's own definition 1.1 is therefore not fully signed off, although
+  every target of the specification is met.
 - **Latency at the shipped setting.** At ITERATIONS = 3 the edge word leaves 33 (even sample) and 34 (odd
-  sample) core cycles after launch, within the specification's 34. Two stages were removed after RTL freeze
-  for this (commit 6d7c55e, [runs/latency_pass.rst](runs/latency_pass.rst)). The outline fixed at freeze is
-  kept: die 149.094 x 107.730 um, core 144.774 x 103.410 um.
-- **Open: size.** The netlist has 43,361 cells at the setting nearest the plan, 13% below the planned 50,000.
-  The design is neither padded nor cut to close the gap.
-- **Known weaknesses of the tests.** One mutant of sign-off's draw survives (29 of 30 caught): an inverted
-  test enable on lane 1's clock gate. It changes no port in either mode, because the gate enables never let
-  a closed gate matter and the scan chains are stitched only after placement. `make check-clock-gates`, a
-  bench of its own that watches each gated clock against its enable and scan_en, fails on that mutant, but
-  sign-off cannot build that bench against its mutated netlist, so its count keeps the survivor.
-- **Thin margins.** The worst setup slack (+8.4 ps) is the reset port's maximum delay into its synchronizer,
-  where a hold ECO moved part of a 30 ps window from setup to hold (worst hold +9.7 ps). The worst
-  register-to-register setup slack is +26.1 ps.
-- **Estimates.** Timing, power and IR figures that involve the SRAMs rest on their typical-only Liberty with
-  a 10% derate and the specification's SRAM powers. The SRAMs have no layout in the GDS (the kit ships
-  none), so DRC and LVS treat them as their LEF pins. Power is signed off at TT only.
+  sample) core cycles after launch, within the specification's 34, in both releases. Two stages were
+  removed after RTL freeze for this (commit 6d7c55e, [runs/latency_pass.rst](runs/latency_pass.rst)).
+- **Open: size.** The 1.0 netlist has 43,361 cells at the setting nearest the plan, 13% below the planned
+  50,000. The design is neither padded nor cut to close the gap.
+- **Known weaknesses of the tests.** One mutant of sign-off's draw survives in both releases (29 of 30
+  caught): an inverted test enable on lane 1's clock gate. It changes no port in either mode.
+  `make check-clock-gates`, a bench of its own that watches each gated clock against its enable and
+  scan_en, fails on that mutant, but sign-off cannot build that bench against its mutated netlist. The
+  clamp cases of the 1.1 narrow filter are never reached by legal inputs, so no bench run tests them; a
+  proof over every value of the terms covers them (`make check-narrow-proof`).
+- **Proofs.** The project's own comparisons of netlist and RTL are full proofs: the synthesized
+  (`make equivalence`), placed (`make ci-equivalence`, every CI run) and routed (`make equivalence-final`)
+  1.0 netlists against the RTL at every output and SRAM input, and the routed netlist against the
+  synthesized one register by register. The 1.1 routed netlist is proved equal to the resynthesized
+  patched netlist register by register (`make eco-equivalence`), and that netlist equal to the patched RTL
+  ([runs/equivalence_proofs.rst](runs/equivalence_proofs.rst)). Sign-off's `equiv` check is a full proof;
+  its `rtl` check is not: 1,243 (1.0) and 1,249 (1.1) of 25,147 compare points rest on random cycles, in
+  the Horner stages, phase step outputs, width map products, edge word and Farrow coefficients.
+- **Thin margins.** The worst setup slack (+8.4 ps in 1.0, +7.6 ps in 1.1) is the reset port's maximum
+  delay into its synchronizer; the worst hold is +9.7 ps in both. Through the 1.1 patch the setup slack is
+  +20.7 ps at SS.
+- **Estimates.** Timing, power and IR figures that involve the SRAMs rest on their typical-only Liberty
+  with a 10% derate and the specification's SRAM powers. The SRAMs have no layout in the GDS (the kit
+  ships none), so DRC and LVS treat them as their LEF pins. Power at SS and FF is our own estimate
+  (`make power-corners`); sign-off judges power at TT.
+- **To be agreed.** Slot codes and the 34-cycle latency with the converter array and the DPD alignment.
 
-## Release 1.0
+## Releases
 
 Release v1.0 carries the RTL and testbench, the constraints of both modes, the committed views in `views/`
 (LEF abstract, Liberty models for func and shift at SS, TT and FF, pin order), the flow that rebuilds the
@@ -46,42 +69,49 @@ GDS, netlist and SPEF (`make views`), the trunk report and layout records in `ru
 notes ([doc/integration.rst](doc/integration.rst)). **Release v1.0 is commit 3a06047**, which the release run
 (`make signoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder) built to the same layout
 and passed: SIGNOFF PASS with 30 checks and all of the project's own checks, in 21 minutes on eight threads
-for the flow and twelve for sign-off ([runs/release_excerpt.txt](runs/release_excerpt.txt)).
+for the flow and twelve for sign-off on another machine ([runs/release_excerpt.txt](runs/release_excerpt.txt)).
+The same run from a clean clone of 84c4107 on this 15-core machine gave the same database and SIGNOFF PASS
+in 36 min 31 s.
+
+Release 1.1 adds the ECO's patches in `eco/`, its sign-off configuration `signoff/pec_eco1.toml` and its
+six timing models in `eco/views/`; the abstract and pin order stay those of `views/`. `make signoff` rebuilds
+1.0, then the ECO, and runs both sign-offs and both sets of own checks. What changed, the figures and how to
+rebuild both releases are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from commit 491841d: the sign-off run recorded there and the project's own checks run by
-`make signoff` on the same database.
+1.0 figures are from commit 491841d, 1.1 figures from commit c307a34: the sign-off run recorded for each
+database and the project's own checks run on it (`make signoff`, `make eco-checks`).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput | at least 3686.4 Mpulse/s | 3686.4 | bench `+test=workload` (sign-off `bench`, `goals`) |
-| Latency, west port to east port | at most 34 core cycles at the shipped setting | 34 (33 even, 34 odd) at ITERATIONS = 3 | sign-off `goals`, `make check-latency` |
-| Latency, every accepted setting | at most 34 | 24, 29, 34 at ITERATIONS = 1, 2, 3 | `make check-latency` |
-| Size | about 50,000 cells | 43,361 synthesized, 45,216 placed | sign-off `size`, `scripts/check_vt_mix.py` |
-| clk_core 1228.8 MHz at SS, setup | slack not negative | +8.4 ps (reset maximum delay), +26.1 ps between registers | sign-off `slack`, [runs/timing_func_SS_setup.txt](runs/timing_func_SS_setup.txt) |
-| Hold, every mode and corner | slack not negative | +9.7 ps (func and shift FF) | sign-off `slack`, [runs/timing_shift_FF_hold.txt](runs/timing_shift_FF_hold.txt) |
-| Placed clk_core slack at SS | within 5% (-41 ps) | -8.0 ps with ideal clocks, met after the tree | `make stage-timing`, [runs/latency_pass.rst](runs/latency_pass.rst) |
-| Trunk delay to each gate | at most 130 ps | 107.1 to 116.3 ps (SS) | [runs/trunk_report.txt](runs/trunk_report.txt) |
-| Tap spread | at most 20 ps | 9.2 ps (SS) | trunk report |
-| Insertion to any flop or SRAM | at most 350 ps | 250.3 ps (SS) | trunk report |
-| clk_core skew across regions | at most 80 ps | 15.1 ps (SS) | trunk report |
-| clk_dfe against clk_core at unpack | within 40 ps | -0.7 ps (SS), +5.1 ps (FF) | trunk report |
-| Port registers from the mean arrival | within 30 ps | 6.8 ps (SS) | trunk report, sign-off `clocks` |
-| Regional gate enables (known risk) | setup met | at least 379.8 ps of slack at SS | trunk report |
-| Flops behind regional gates | at least 85% | 94.9% (7,815 of 8,239) | trunk report |
-| Starting utilization, aspect | 56%, 1.4:1, outline fixed at freeze | 55.7% at floorplan, 57.8% routed; 1.400; die 16,062 um2 | floorplan check, sign-off `goals`, `make check-postroute` |
-| SLVT share | at most 35% of cells | 8.6% | `scripts/check_vt_mix.py` |
-| Signal layers | M1 to M7 | none above M7 | sign-off `routing`, `make check-postroute` |
-| Static IR drop per rail | at most 3% | 2.77% VDD, 2.67% VSS (sign-off, workload); own check 2.76% VDD, 2.55% VSS | sign-off `ir`, `make check-postroute` |
-| Scan | 16 chains through every flop | 16 chains, 8,239 flops, shift simulation clean | `make check-postroute` |
-| Outputs after reset | no unknown bit, word held through reset | none, held from the first reset edge | `make check-reset-x` |
-| Regional gates | follow enable and scan_en | every cycle of every phase | `make check-clock-gates` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Timing models | stand for the block's ports | within 0.49 ps at SS and FF | `make check-models` |
-| Power at the workload | (recorded) | 69.5 mW at TT, of which 43.7 mW SRAM | sign-off `power` |
+| Target | Specification | 1.0 | 1.1 | Source |
+|---|---|---|---|---|
+| Throughput | at least 3686.4 Mpulse/s | 3686.4 | 3686.4 | bench `+test=workload` (sign-off `bench`, `goals`) |
+| Latency, west port to east port | at most 34 core cycles at the shipped setting | 34 (33 even, 34 odd) | 34 (33 even, 34 odd) | sign-off `goals`, `make check-latency`, `make eco-checks` |
+| Latency, every accepted setting | at most 34 | 24, 29, 34 at ITERATIONS = 1, 2, 3 | 24, 29, 34 | `make check-latency`, `make eco-checks` |
+| Size | about 50,000 cells | 43,361 synthesized, 45,216 placed | 44,611 synthesized, 46,664 placed | sign-off `size`, `placement` |
+| clk_core 1228.8 MHz at SS, setup | slack not negative | +8.4 ps (reset maximum delay), +26.1 ps between registers | +7.6 ps (reset maximum delay), +20.7 ps through the patch | sign-off `slack`, [runs/timing_func_SS_setup.txt](runs/timing_func_SS_setup.txt), [runs/eco1.rst](runs/eco1.rst) |
+| Hold, every mode and corner | slack not negative | +9.7 ps (func and shift FF) | +9.7 ps | sign-off `slack`, [runs/timing_shift_FF_hold.txt](runs/timing_shift_FF_hold.txt) |
+| Placed clk_core slack at SS | within 5% (-41 ps) | -8.0 ps with ideal clocks, met after the tree | (placement of 1.0 kept) | `make stage-timing`, [runs/latency_pass.rst](runs/latency_pass.rst) |
+| Trunk delay to each gate | at most 130 ps | 107.1 to 116.3 ps (SS) | 107.1 to 116.3 ps | [runs/trunk_report.txt](runs/trunk_report.txt), `make eco-checks` |
+| Tap spread | at most 20 ps | 9.2 ps (SS) | 9.2 ps | trunk report |
+| Insertion to any flop or SRAM | at most 350 ps | 250.3 ps (SS) | 250.3 ps; output region +1.1 ps against 1.0 | trunk report, trunk comparison (open) |
+| clk_core skew across regions | at most 80 ps | 15.1 ps (SS) | 15.1 ps | trunk report |
+| clk_dfe against clk_core at unpack | within 40 ps | -0.7 ps (SS), +5.1 ps (FF) | -0.7 ps (SS), +5.1 ps (FF) | trunk report |
+| Port registers from the mean arrival | within 30 ps | 6.8 ps (SS) | 6.8 ps (SS) | trunk report, sign-off `clocks` |
+| Regional gate enables (known risk) | setup met | at least 379.8 ps of slack at SS | at least 379.8 ps | trunk report |
+| Flops behind regional gates | at least 85% | 94.9% (7,815 of 8,239) | 94.9% | trunk report |
+| Starting utilization, aspect | 56%, 1.4:1, outline fixed at freeze | 55.7% at floorplan, 57.8% routed; 1.400; die 16,062 um2 | 58.9% routed, same outline | floorplan check, sign-off `goals`, `frozen` |
+| SLVT share | at most 35% of cells | 8.6% | 10.5% | `scripts/check_vt_mix.py` |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | sign-off `routing`, `scripts/check_routed.py` |
+| Static IR drop per rail | at most 3% | 2.77% VDD, 2.67% VSS (sign-off); own check 2.76% VDD, 2.55% VSS | 2.77% (sign-off); own check 2.97% VDD, 2.72% VSS | sign-off `ir`, `make check-postroute`, `make eco-checks` |
+| Scan | 16 chains through every flop | 16 chains, 8,239 flops, shift simulation clean | the same | `make check-postroute`, `make eco-checks` |
+| Outputs after reset | no unknown bit, word held through reset | none, held from the first reset edge | the same | `make check-reset-x`, `make eco-checks` |
+| Regional gates | follow enable and scan_en | every cycle of every phase | the same | `make check-clock-gates`, `make eco-checks` |
+| DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Timing models | stand for the block's ports | within 0.49 ps at SS and FF | within 0.49 ps | `make check-models`, `make eco-views-commit` |
+| Power at the workload (estimate) | (recorded) | 57.0, 69.5, 86.5 mW at SS, TT, FF | 57.3, 69.8, 86.8 mW | sign-off `power` (TT), `make power-corners` |
 
 ## Building and testing
 
@@ -101,13 +131,16 @@ through placement, the placed-database checks (unconstrained endpoints, constrai
 macro legality, supply connections, each seen to fail on a planted input in every run), equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF and the floorplan check.
 
+It also runs the function checks of the 1.1 patched copy (lock, design, bench, coverage, mutants) and
+requires the narrow-pulse vectors to fail on the 1.0 RTL and pass on the patched RTL.
+
 A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME (commit 02504f1).
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/pec.v` |
 | `make floorplan place cts route finish gds` | the layout stages, each saved as a database |
-| `make signoff` | views, the whole sign-off run on the routed database, then the project's own checks (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make signoff` | 1.0 views, sign-off and own checks, then the 1.1 ECO, its views, sign-off and own checks (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make views check-views` | hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC, GDS, pin order) |
 | `make check-models` | the timing models against the flat block's port timing at SS and FF |
 | `make views-commit` | views and both checks, then the LEF, the models and the pin order copied into `views/` |
@@ -117,6 +150,15 @@ A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME 
 | `make stage-timing` | placed setup slack into each pipeline stage at SS |
 | `make check-postroute` | scan shift through every chain, IR drop per rail, routed layers and pin sides |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence-final equivalence-pairs` | the routed netlist against the RTL, and against the synthesized netlist register by register |
+| `make power-corners` | workload power at SS, TT and FF from a sign-off run's activity and parasitics |
+| `make eco-src eco-synth` | the 1.1 patched copy of the sources under `build/eco/src`, and its synthesis |
+| `make eco` | the 1.1 ECO on the routed 1.0 database, to GDS ([eco/README.rst](eco/README.rst)) |
+| `make eco-equivalence` | the ECO netlist against the resynthesized one, register by register |
+| `make eco-views eco-views-commit` | the 1.1 views, and its timing models copied into `eco/views/` |
+| `make eco-checks` | the project's own checks on the ECO database and patched sources |
+| `make eco-vectors-check eco-workload-check` | narrow vectors failing on 1.0 and passing on 1.1; workload figures equal |
+| `make check-narrow-proof` | proof of the lanes' narrow decision against the rule on the clamped codes |
 
 ## Repository
 
@@ -129,7 +171,8 @@ A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME 
 | `constraints/` | one SDC per mode |
 | `flow/` | flow settings and layout scripts: floorplan, macros, pins, power grid, scan, clock trunk, repair |
 | `scripts/` | the project's own checks and make includes |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, the specification's limits and the pending list |
+| `eco/` | the 1.1 ECO: patches, layout scripts, make includes and the 1.1 timing models |
 | `doc/` | specification, interface, design review, integration notes, hand-off views |
 | `runs/` | the run table and the record of each run that decided something |
 | `views/` | the committed abstract, timing models and pin order, generated by `make views-commit` |
