@@ -196,7 +196,7 @@ Trial F met the supply but had no free sites near its seeds, so the legalizer mo
 which moved the output tap by 1.5 ps. We kept trial J. Its setup at placement is an estimate on the
 routed database; sign-off's parasitics give the figures above. The output insertion still moves by
 1.1 ps at SS (0.7 ps at TT, 0.6 ps at FF), above the 1 ps that a frozen tree should hold, and the
-trunk comparison fails on it. Every clock wire is routed as in 1.0, and every target of the trunk
+trunk comparison fails on it (``runs/eco1_trunk_compare.txt`` lists every figure). Every clock wire is routed as in 1.0, and every target of the trunk
 report still passes (the output region's insertion is 241.3 ps at SS, against 350 ps).
 
 Other faults on the way:
