@@ -181,7 +181,7 @@ signoff: $(STAGE_DIR)/gds.done views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for step in eco eco-equivalence eco-views; do $(MAKE) --no-print-directory $$step || status=1; done; \
 	signoff run signoff/pec_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in eco-checks check-narrow-proof; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in eco-checks check-narrow-proof check-narrow-lane-proof; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 .PHONY: check-vt-mix check-floorplan-final

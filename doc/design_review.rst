@@ -310,7 +310,8 @@ result of the ECO's sign-off run recorded in ``runs/signoff.csv`` under
      - The tight vectors put the sums within 1/1024 code of the decision,
        with and without a borrow. The clamp cases are covered by a proof
        over every value of the terms.
-     - ``+test=narrow``, ``make check-narrow-proof``
+     - ``+test=narrow``, ``make check-narrow-proof``,
+       ``make check-narrow-lane-proof``
      - passes
    * - E3
      - The edge word register's reset moves into the next-word logic, so a

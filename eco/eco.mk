@@ -140,3 +140,4 @@ eco-equivalence: $(ECO_STAGE_DIR)/final.done
 	  PAIRS_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_NETLIST=$(ECO_RESULTS)/6_final.v PAIRS_DIR=$(ECO_DIR)/equivalence
 
 include eco/proof.mk
+include eco/lane_proof.mk

@@ -214,4 +214,5 @@ Not checked
   it (``make eco-equivalence``, sign-off ``equiv`` and ``rtl``), not on the matching itself.
 - The clamp cases of the narrow filter are not reached by any legal input, so the bench cannot test
   them. They are covered by the proof of the lane's expression against the plain rule
-  (``make check-narrow-proof``).
+  (``make check-narrow-proof`` on the decision's lines in 76 s, and ``make check-narrow-lane-proof`` on
+  each whole patched lane, codes included, in 40 s).

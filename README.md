@@ -43,7 +43,7 @@ sign-off run ([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
   `make check-clock-gates`, a bench of its own that watches each gated clock against its enable and
   scan_en, fails on that mutant, but sign-off cannot build that bench against its mutated netlist. The
   clamp cases of the 1.1 narrow filter are never reached by legal inputs, so no bench run tests them; a
-  proof over every value of the terms covers them (`make check-narrow-proof`).
+  proof over every value of the terms covers them (`make check-narrow-proof`, and `make check-narrow-lane-proof` on each whole patched lane).
 - **Proofs.** The project's own comparisons of netlist and RTL are full proofs: the synthesized
   (`make equivalence`), placed (`make ci-equivalence`, every CI run) and routed (`make equivalence-final`)
   1.0 netlists against the RTL at every output and SRAM input, and the routed netlist against the
@@ -158,7 +158,7 @@ A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME 
 | `make eco-views eco-views-commit` | the 1.1 views, and its timing models copied into `eco/views/` |
 | `make eco-checks` | the project's own checks on the ECO database and patched sources |
 | `make eco-vectors-check eco-workload-check` | narrow vectors failing on 1.0 and passing on 1.1; workload figures equal |
-| `make check-narrow-proof` | proof of the lanes' narrow decision against the rule on the clamped codes |
+| `make check-narrow-proof check-narrow-lane-proof` | proofs of the lanes' narrow decision against the rule on the clamped codes: the decision's lines alone, and each whole patched lane with its codes |
 
 ## Repository
 
