@@ -134,7 +134,8 @@ placed netlist with the RTL, `signoff run --early` on the placed DEF and the flo
 It also runs the function checks of the 1.1 patched copy (lock, design, bench, coverage, mutants) and
 requires the narrow-pulse vectors to fail on the 1.0 RTL and pass on the patched RTL.
 
-A whole `make ci` took 302 s on eight cores in a fresh clone with an empty HOME (commit 02504f1).
+A whole `make ci` took 430 s on this 15-core machine (eight threads) in a fresh clone with an empty HOME at
+commit daec2d1, 158 s of it in the 1.1 function checks.
 
 | Target | What it does |
 |---|---|
