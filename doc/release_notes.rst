@@ -130,7 +130,9 @@ seconds.
 pec release notes, 1.1
 ======================
 
-Release 1.1 suppresses narrow and crossed pulses. A lane's pulse is also
+Release v1.1 is commit 5db64f5, the commit that the release run built
+(``runs/release11_excerpt.txt``). Release 1.1 suppresses narrow and crossed
+pulses. A lane's pulse is also
 suppressed when its corrected fall code minus its corrected rise code, both as
 12-bit positions, is below 16 fine codes (about 4.2 ps). Such a pulse is sent
 with both codes 0 and its suppress bit at 1. Release 1.0 sends it as it is.
@@ -197,6 +199,18 @@ What is open
   surviving mutant at lane 1's clock gate, the SRAM estimates, and the slot
   codes and latency to be agreed with the converter array and the DPD
   alignment.
+
+Release run
+===========
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 5db64f5, with an
+empty build folder and the lock beside it, took 42 min 51 s on a 15-core
+machine (flow on eight threads, sign-off on twelve). It rebuilt the 1.0
+database (6_final.def sha256 9a59d71a9cfe) and the 1.1 database
+(8d4973617370) identical to the recorded ones. Both sign-offs gave SIGNOFF
+PASS, 30 checks for 1.0 and 31 for 1.1, and every own check passed but the
+1.1 trunk comparison, which found the output region's insertion 1.1 ps later
+at SS. That miss made the run end with exit status 2.
 
 Rebuilding both releases
 ========================

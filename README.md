@@ -75,8 +75,14 @@ in 36 min 31 s.
 
 Release 1.1 adds the ECO's patches in `eco/`, its sign-off configuration `signoff/pec_eco1.toml` and its
 six timing models in `eco/views/`; the abstract and pin order stay those of `views/`. `make signoff` rebuilds
-1.0, then the ECO, and runs both sign-offs and both sets of own checks. What changed, the figures and how to
-rebuild both releases are in [doc/release_notes.rst](doc/release_notes.rst).
+1.0, then the ECO, and runs both sign-offs and both sets of own checks. **Release v1.1 is commit 5db64f5**,
+which the release run (`make signoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder
+and the lock beside it) built in 42 min 51 s on this 15-core machine (flow on eight threads, sign-off on
+twelve): the 1.0 database came out identical (9a59d71a9cfe), and so did the 1.1 database (8d4973617370).
+Both sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 for 1.1) and every own check passed but the 1.1
+trunk comparison (+1.1 ps, listed in `signoff/pending`), so the run ended with exit status 2
+([runs/release11_excerpt.txt](runs/release11_excerpt.txt)). What changed, the figures and how to rebuild
+both releases are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
