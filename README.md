@@ -44,6 +44,11 @@ sign-off run ([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
   scan_en, fails on that mutant, but sign-off cannot build that bench against its mutated netlist. The
   clamp cases of the 1.1 narrow filter are never reached by legal inputs, so no bench run tests them; a
   proof over every value of the terms covers them (`make check-narrow-proof`, and `make check-narrow-lane-proof` on each whole patched lane).
+  Mutant draws with other seeds (`--seed 2` and `3`) leave survivors in 1.0 logic, the same in both
+  releases, that no test added here catches: the reset synchronizer's test-mode bypass, the scan clock
+  mux select, the INL rise clamp-high compare, a high bit of the amplitude saturation compare, a constant
+  of the drain counter and the reset of the phase step's valid delay. The project's own IR check uses a
+  flat 10% input activity, not the workload.
 - **Proofs.** The project's own comparisons of netlist and RTL are full proofs: the synthesized
   (`make equivalence`), placed (`make ci-equivalence`, every CI run) and routed (`make equivalence-final`)
   1.0 netlists against the RTL at every output and SRAM input, and the routed netlist against the
