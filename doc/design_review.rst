@@ -349,7 +349,7 @@ result of the ECO's sign-off run recorded in ``runs/signoff.csv`` under
        the output clock leaves.
      - The filter is seeded west of x = 142 um, no new cell goes east of
        145.5 um, and each gate that drives an edge word register starts
-       on it. Seven placements were tried (``runs/eco1.rst``).
+       on it. Eight placements and routings were tried (``runs/eco1.rst``).
      - ``make eco-checks`` (IR, trunk comparison), sign-off ``ir``
      - IR passes (2.97% VDD in the own check, 2.77% in sign-off). The
        output region's insertion moves 1.1 ps at SS against 1.0, above

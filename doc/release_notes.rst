@@ -194,7 +194,7 @@ What is open
 - The output region's clock insertion is 1.1 ps later at SS than in 1.0,
   where a frozen tree should move less than 1 ps (``signoff/pending``). No
   clock wire moved. The new wires beside the output clock leaves add
-  coupling, and seven placements of the patch did not bring it below 1 ps.
+  coupling, and eight placements and routings of the patch did not bring it below 1 ps.
 - Everything that is open in 1.0 stays open: the size below the plan, the
   surviving mutant at lane 1's clock gate, the SRAM estimates, and the slot
   codes and latency to be agreed with the converter array and the DPD

@@ -190,10 +190,17 @@ clock leaves raised their extracted capacitance by 8 to 36%.
      - +1.7 ps
      - 3.13%, 3.27%
      - +1.0 ps
+   * - L
+     - as J, the five new nets of 8 pins or more, mostly the lanes' narrow fanout, at double spacing
+     - -3.9 ps
+     - 2.97%, 2.72%
+     - +1.2 ps
 
 Trial F met the supply but had no free sites near its seeds, so the legalizer moved cells by up to
 17.5 um. Trial I made the router reroute 14 clock nets of the output region to keep the new spacing,
-which moved the output tap by 1.5 ps. We kept trial J. Its setup at placement is an estimate on the
+which moved the output tap by 1.5 ps. Trial L spaced only the three lanes' narrow fanout nets, which
+coupled most to the clock leaves in trial J (0.22 fF each at most), but the router then rerouted one
+output clock leaf and the insertion moved 1.2 ps. We kept trial J. Its setup at placement is an estimate on the
 routed database; sign-off's parasitics give the figures above. The output insertion still moves by
 1.1 ps at SS (0.7 ps at TT, 0.6 ps at FF), above the 1 ps that a frozen tree should hold, and the
 trunk comparison fails on it (``runs/eco1_trunk_compare.txt`` lists every figure). Every clock wire is routed as in 1.0, and every target of the trunk

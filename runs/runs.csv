@@ -28,3 +28,4 @@ eco1-H,a55334d+ (as G; keep-out east of 145.5 um),3,GDS (slack and parasitics on
 eco1-I,a55334d+ (as H; double spacing),3,GDS (slack and parasitics only),,,+15.9 (through the patch at placement),,,,,eco1.rst
 eco1-J,c307a34,3,GDS (signed off),46664,7154,+7.6 (+20.7 through the patch),0,+9.7,,0,eco1.rst
 eco1-K,1cdc2e3+ (as J; filter west of 140 um),3,GDS (slack and parasitics only),,,+1.7 (through the patch at placement),,,,,eco1.rst
+eco1-L,14cc066+ (as J; fanout nets at double spacing),3,GDS (slack and parasitics only),,,-3.9 (through the patch at placement),,,,,eco1.rst

@@ -30,7 +30,7 @@ sign-off run ([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
   reset, clock gates, scan shift, IR, layers, Vt mix, floorplan, trunk report, views, models) except the
   trunk comparison with 1.0. The output region's clock insertion moved 1.1 ps at SS, where a frozen tree
   should move less than 1 ps. No clock wire moved; the new wires beside the output clock leaves add
-  coupling. Seven placements of the patch were tried ([runs/eco1.rst](runs/eco1.rst)), and the miss stands
+  coupling. Eight placements and routings of the patch were tried ([runs/eco1.rst](runs/eco1.rst)), and the miss stands
   in `signoff/pending`. By the project's own definition 1.1 is therefore not fully signed off, although
   every target of the specification is met.
 - **Latency at the shipped setting.** At ITERATIONS = 3 the edge word leaves 33 (even sample) and 34 (odd
