@@ -30,6 +30,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set synthesis_margin [expr {[info exists ::env(SYNTH_MARGIN_PS)] ? $::env(SYNTH_MARGIN_PS) : 0}]
 set_clock_uncertainty -setup [expr {24.42 + $synthesis_margin}] [get_clocks clk_core]
 
+# Further constraints of a derivative, such as the fast grade's own uncertainty and path margins.
+if {[info exists ::env(SYNTH_EXTRA)] && $::env(SYNTH_EXTRA) ne ""} {
+    source $::env(SYNTH_EXTRA)
+}
+
 # The regional clock gates stay as the RTL places them, also where an enable could be proved constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
