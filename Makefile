@@ -21,6 +21,9 @@ BENCH_TIMESCALE := $(call design,[d["bench"]["timescale"]])
 BENCH_PLUSARGS := $(shell python3 -c 'import json; print(*(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 MACRO_MODELS ?= $(wildcard rtl/models/*.sv)
 
+# SYNTH_EXTRA names a file of further synthesis constraints, such as the fast grade's.
+SYNTH_EXTRA ?=
+
 # ITERATIONS=N synthesizes with that parameter in place of the RTL's default, for trials into their own folder.
 ITERATIONS ?=
 SYNTH_PARAMETERS := $(if $(ITERATIONS),ITERATIONS=$(ITERATIONS))
@@ -53,7 +56,7 @@ FORCE:
 synth: $(SYNTH_DIR)/pec.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA),$(SYNTH_SETTINGS))
 
 $(SYNTH_DIR)/pec.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -64,8 +67,12 @@ $(SYNTH_DIR)/pec.v: $(SYNTH_DIR)/inputs.sha256
 
 FLOW_WORK := $(CURDIR)/build/flow
 STAGE_DIR := build/flow/stages
+# FLOW_ARGS takes another flow configuration and variant, such as the fast grade's (fast/fast.mk), and
+# LAYOUT_DIRS the folders whose files every layout stage hashes.
+FLOW_ARGS ?=
+LAYOUT_DIRS ?= flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/pec.v
+  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/pec.v $(FLOW_ARGS)
 
 # Each layout stage hashes the files that the flow's settings name for it, the flow's other files, the
 # constraints and the tool settings. The stage before it is an input as well.
@@ -89,7 +96,7 @@ define layout_stamp
 @mkdir -p $(@D)
 @own=$(call flow_files,$(FLOW_VARIABLES_$(1))); \
 named=$(call flow_files,$(FLOW_VARIABLES)); \
-others=$$(find $(CURDIR)/flow -type f ! -name '*.pyc' | sort | while read -r file; do \
+others=$$(find $(addprefix $(CURDIR)/,$(LAYOUT_DIRS)) -type f ! -name '*.pyc' | sort | while read -r file; do \
   grep -qxF "$$file" <<< "$$named" || echo "$$file"; done); \
 sha256sum $$own $$others $(SDC_FILES) tools/tools.mk $(2) /dev/null | sed "s| $(CURDIR)/| |" > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -220,3 +227,7 @@ include scripts/power.mk
 # RELEASE 1.1 ECO
 
 include eco/eco.mk
+
+# RELEASE 1.2 FAST GRADE
+
+include fast/fast.mk

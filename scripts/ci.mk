@@ -153,10 +153,12 @@ ci-floorplan: $(PLACED_DEF)
 # Worst setup slack into each pipeline stage of the placed design at SS, from the functional constraints with
 # placement parasitics. The stages that the latency work merged (INL address, edge word) are among them.
 STAGE_TIMING_OUT ?= build/stage_timing.txt
+# The narrow filter's cone exists from release 1.1 on, and 1.0 reports no such row.
+STAGE_CONES ?= 0
 
 .PHONY: stage-timing
 stage-timing: $(PLACED_DEF) $(CI_DIR)/flow.sh
-	source $(CI_DIR)/flow.sh && STAGE_DEF=$(PLACED_DEF) STAGE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	source $(CI_DIR)/flow.sh && STAGE_CONES=$(STAGE_CONES) STAGE_DEF=$(PLACED_DEF) STAGE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl > $(STAGE_TIMING_OUT).log 2>&1 \
 	  || { tail -20 $(STAGE_TIMING_OUT).log; exit 1; }
 	grep -E '^(stage|FAIL|STAGE)|^[a-z_0-9]+ +-?[0-9]' $(STAGE_TIMING_OUT).log > $(STAGE_TIMING_OUT)

@@ -37,9 +37,17 @@ set stages {
   edge_word           {u_output.edge_*}
 }
 
-set failures 0
-puts [format "%-16s %10s  %s" stage "slack ps" "worst path"]
-foreach {stage patterns} $stages {
+# CONES
+# A cone is timed from its start registers to its end registers. The narrow filter of release 1.1 runs from the
+# INL products through the correction and the narrow decision to the edge word registers.
+set cones {
+  narrow_filter       {g_lane*.u_lane.u_inl_*.product_* g_lane*.u_lane.u_inl_*.value_product*}  {u_output.edge_*}
+}
+if { [info exists ::env(STAGE_CONES)] && !$::env(STAGE_CONES) } {
+  set cones {}
+}
+
+proc stage_pins { patterns direction } {
   set pins {}
   foreach pattern $patterns {
     set bare [regexp {\.[a-z_0-9]+$} $pattern bare_name]
@@ -51,27 +59,47 @@ foreach {stage patterns} $stages {
       if { $bare && [string first "$bare_name\[" [get_full_name $pin]] < 0 } {
         continue
       }
-      set direction [get_property $pin direction]
-      if { $direction == "input" && ![get_property $pin is_clock] } {
+      if { [get_property $pin direction] == $direction && ![get_property $pin is_clock] } {
         lappend pins $pin
       }
     }
   }
-  if { [llength $pins] == 0 } {
-    puts "FAIL  $stage: no data pin matches $patterns"
-    incr failures
-    continue
-  }
-  set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  return $pins
+}
+
+proc report_stage { stage path } {
   if { [llength $path] == 0 } {
-    puts "FAIL  $stage: no timed path reaches its [llength $pins] pins"
-    incr failures
-    continue
+    puts "FAIL  $stage: no timed path"
+    return 1
   }
   set slack [get_property $path slack]
   set from [get_full_name [get_property $path startpoint]]
   set to [get_full_name [get_property $path endpoint]]
   puts [format "%-16s %10.1f  %s -> %s" $stage $slack $from $to]
+  return 0
+}
+
+set failures 0
+puts [format "%-16s %10s  %s" stage "slack ps" "worst path"]
+foreach {stage patterns} $stages {
+  set pins [stage_pins $patterns input]
+  if { [llength $pins] == 0 } {
+    puts "FAIL  $stage: no data pin matches $patterns"
+    incr failures
+    continue
+  }
+  incr failures [report_stage $stage [find_timing_paths -to $pins -path_delay max -group_path_count 1]]
+}
+
+foreach {stage start end} $cones {
+  set start_pins [stage_pins $start output]
+  set end_pins [stage_pins $end input]
+  if { [llength $start_pins] == 0 || [llength $end_pins] == 0 } {
+    puts "FAIL  $stage: no pin matches $start or $end"
+    incr failures
+    continue
+  }
+  incr failures [report_stage $stage [find_timing_paths -from $start_pins -to $end_pins -path_delay max -group_path_count 1]]
 }
 
 if { $failures > 0 } {

@@ -1,0 +1,6 @@
+# Release 1.2 runs the 1.0 flow on the fast grade's netlist and constraints, in the flow variant fast. The
+# settings below replace the 1.0 ones where the faster clock needs them.
+PEC_FAST := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export SDC_FILE = $(abspath $(PEC_FAST)/../constraints/pec_fast_func.sdc)
+include $(PEC_FAST)/../flow/config.mk
