@@ -26,6 +26,28 @@ proc draw {} {
   }
   save_image -area $area -width $::env(PICTURE_LAYOUT_WIDTH) $::env(PICTURE_LAYOUT)
 
+  # ECO CELLS
+  # An ECO's cells carry its prefix and are drawn highlighted, without the wiring, on a picture of their own.
+  if { [info exists ::env(PICTURE_MARK_PREFIX)] && $::env(PICTURE_MARK_PREFIX) != "" } {
+    set marked 0
+    foreach inst [$block getInsts] {
+      if { [string match "$::env(PICTURE_MARK_PREFIX)*" [$inst getName]] } {
+        gui::highlight_inst [$inst getName] 2
+        incr marked
+      }
+    }
+    if { $marked == 0 } {
+      error "no cell name starts with $::env(PICTURE_MARK_PREFIX)"
+    }
+    puts "MARKED $marked cells"
+    foreach control {"Layers/*" "Nets/*"} {
+      gui::set_display_controls $control visible false
+    }
+    save_image -area $area -width $::env(PICTURE_LAYOUT_WIDTH) $::env(PICTURE_MARKED)
+    gui::clear_highlights -1
+    gui::set_display_controls "Layers/*" visible true
+  }
+
   # TRUNK
   # Each tap is traced back through the trunk buffers to its root mux.
   set taps {input clock_input_tap A lane0 u_gate_lane0.u_icg CLK lane1 u_gate_lane1.u_icg CLK

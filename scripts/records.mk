@@ -10,6 +10,13 @@ RECORDS_OUT ?= runs
 RECORDS_WORK ?= build/records
 RECORDS_LAYOUT_WIDTH ?= 560
 RECORDS_CLOCK_WIDTH ?= 800
+RECORDS_SDC_DIR ?= constraints
+# RECORDS_NAME starts each picture's name. With RECORDS_MARK_PREFIX, the cells whose names start with it, such as
+# an ECO's, are highlighted on a third picture.
+RECORDS_NAME ?= pec
+RECORDS_MARK_PREFIX ?=
+RECORDS_PICTURES = $(addprefix $(RECORDS_OUT)/$(RECORDS_NAME)_,routed.png clock_trunk.png \
+  $(if $(RECORDS_MARK_PREFIX),marked.png))
 
 .PHONY: records records-pictures records-timing records-trunk
 
@@ -19,15 +26,16 @@ records: records-pictures records-timing records-trunk
 # The GUI exits with 0 even after an error, so the log's last line is checked.
 records-pictures:
 	mkdir -p $(RECORDS_WORK) $(RECORDS_OUT)
-	rm -f $(RECORDS_OUT)/pec_routed.png $(RECORDS_OUT)/pec_clock_trunk.png
-	PICTURE_DEF=$(abspath $(RECORDS_DEF)) PICTURE_LAYOUT=$(abspath $(RECORDS_OUT)/pec_routed.png) \
-	  PICTURE_CLOCK=$(abspath $(RECORDS_OUT)/pec_clock_trunk.png) PICTURE_LAYOUT_WIDTH=$(RECORDS_LAYOUT_WIDTH) \
+	rm -f $(RECORDS_PICTURES)
+	PICTURE_DEF=$(abspath $(RECORDS_DEF)) PICTURE_LAYOUT=$(abspath $(RECORDS_OUT)/$(RECORDS_NAME)_routed.png) \
+	  PICTURE_CLOCK=$(abspath $(RECORDS_OUT)/$(RECORDS_NAME)_clock_trunk.png) PICTURE_LAYOUT_WIDTH=$(RECORDS_LAYOUT_WIDTH) \
+	  PICTURE_MARK_PREFIX=$(RECORDS_MARK_PREFIX) PICTURE_MARKED=$(abspath $(RECORDS_OUT)/$(RECORDS_NAME)_marked.png) \
 	  PICTURE_CLOCK_WIDTH=$(RECORDS_CLOCK_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -gui -no_init -no_splash -threads 1 scripts/layout_pictures.tcl \
 	  > $(RECORDS_WORK)/pictures.log 2>&1 || true
-	grep -E '^(TAP|TRUNK|NOTE|ERROR)' $(RECORDS_WORK)/pictures.log || tail -20 $(RECORDS_WORK)/pictures.log
+	grep -E '^(TAP|TRUNK|MARKED|NOTE|ERROR)' $(RECORDS_WORK)/pictures.log || tail -20 $(RECORDS_WORK)/pictures.log
 	tail -1 $(RECORDS_WORK)/pictures.log | grep -qx 'PICTURES WRITTEN'
-	ls -l $(RECORDS_OUT)/pec_routed.png $(RECORDS_OUT)/pec_clock_trunk.png
+	ls -l $(RECORDS_PICTURES)
 
 # WORST PATHS
 # One session for each mode and corner, as sign-off loads them.
@@ -37,7 +45,7 @@ records-timing: $(addprefix records-timing-,$(RECORDS_PATHS))
 
 records-timing-%:
 	mkdir -p $(RECORDS_WORK) $(RECORDS_OUT)
-	CORNER=$(word 2,$(subst _, ,$*)) CORNER_DEF=$(RECORDS_DEF) CORNER_SDC=constraints/pec_$(word 1,$(subst _, ,$*)).sdc \
+	CORNER=$(word 2,$(subst _, ,$*)) CORNER_DEF=$(RECORDS_DEF) CORNER_SDC=$(RECORDS_SDC_DIR)/pec_$(word 1,$(subst _, ,$*)).sdc \
 	  CORNER_SPEF=$(RECORDS_PARASITICS)/$(word 2,$(subst _, ,$*)).spef CORNER_SIGNOFF=$(RECORDS_SIGNOFF) \
 	  CORNER_WORK=$(RECORDS_WORK)/$* PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CHECK=$(word 3,$(subst _, ,$*)) \
 	  PATHS_OUT=$(RECORDS_OUT)/timing_$*.txt \
@@ -49,4 +57,5 @@ records-timing-%:
 records-trunk:
 	mkdir -p $(RECORDS_OUT)
 	python3 scripts/trunk_report.py --def $(RECORDS_DEF) --parasitics $(RECORDS_PARASITICS) \
-	  --signoff $(RECORDS_SIGNOFF) --work $(RECORDS_WORK)/trunk --out $(RECORDS_OUT)/trunk_report.txt
+	  --signoff $(RECORDS_SIGNOFF) --sdc $(RECORDS_SDC_DIR)/pec_func.sdc --work $(RECORDS_WORK)/trunk \
+	  --out $(RECORDS_OUT)/trunk_report.txt
