@@ -84,3 +84,80 @@ $(EXTRA_FAULT_TARGETS): check-survivor-tests-fault-%:
 	fi; \
 	echo "$*: +test=$(fault_run_$*) fails: $$(grep -m1 '^BENCH FAIL' $$log)"
 
+# PROOFS
+# Three survivors change no output, each under the condition that its proof states. Only a finished proof passes,
+# and each proof must fail on its fault: a counterexample, or an equivalence left unproven.
+#
+# - Lane 0's amplitude clamp with bit 28 of its sum inverted at the compare: the compare with 2^33 reads only
+#   bits 33 to 36, so the Horner stage with that change is equivalent to its own. The fault inverts bit 33.
+# - Lane 1's INL rise clamp held off: from a start of zeros the lane never sends a rise code of 3071, because its
+#   center stays within 1/6 of 0.5 and the correction adds at most 542 codes. The fault asks the same of the
+#   fall code, which does reach the clamp.
+# - Lane 1's first phase step without its valid reset: with every core reset held for 7 or more edges, which a
+#   reset at the specification's minimum length gives, the lane's valid path is the same. The fault allows 5.
+
+SURVIVOR_PROOF_DIR ?= build/survivor_proofs
+SURVIVOR_PROOF_TIMEOUT_S ?= 600
+
+.PHONY: check-survivor-proofs check-survivor-proofs-fault
+
+amplitude_compare_mutant = python3 tests/fault_copy.py --out $(2) \
+  --edit 'pec_horner.sv|module pec_horner \#(|module pec_horner_mutant \#(' \
+  --edit "pec_horner.sv|if (y_sum >= 37'sh2_0000_0000)|if ((y_sum ^ 37'sh$(1)) >= 37'sh2_0000_0000)"
+
+amplitude_compare_proof = timeout $(SURVIVOR_PROOF_TIMEOUT_S) yosys -p "read_verilog -sv rtl/pec_horner.sv $(1)/pec_horner.sv; \
+  chparam -set SATURATE 1 pec_horner pec_horner_mutant; proc; select -assert-count 1 pec_horner/t:\$$ge; \
+  select -assert-count 1 pec_horner_mutant/t:\$$ge; opt_clean; equiv_make pec_horner pec_horner_mutant equiv; \
+  hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status -assert" > $(2) 2>&1
+
+proof_env = INL_CLAMP_PROOF_HARNESS=$(CURDIR)/tests/inl_clamp_proof.sv INL_CLAMP_PROOF_RTL=$(CURDIR)/rtl \
+  VALID_RESET_PROOF_HARNESS=$(CURDIR)/tests/valid_reset_proof.sv VALID_RESET_PROOF_RTL=$(CURDIR)/rtl \
+  VALID_RESET_PROOF_MUTANT=$(CURDIR)/$(SURVIVOR_PROOF_DIR)/valid_mutant
+
+# Task $(2) of tests/$(1).sby into $(SURVIVOR_PROOF_DIR)/$(1)_$(2), whose status file holds the result.
+sby_run = $(proof_env) timeout --kill-after=30 $(SURVIVOR_PROOF_TIMEOUT_S) sby -f --prefix $(SURVIVOR_PROOF_DIR)/$(1) \
+  tests/$(1).sby $(2) > $(SURVIVOR_PROOF_DIR)/$(1)_$(2).log 2>&1
+sby_result = $$(cut -d ' ' -f 1 $(SURVIVOR_PROOF_DIR)/$(1)_$(2)/status 2>/dev/null || echo NONE)
+
+$(SURVIVOR_PROOF_DIR)/valid_mutant: rtl/pec_phase_step.sv tests/fault_copy.py
+	python3 tests/fault_copy.py --out $@ \
+	  --edit 'pec_phase_step.sv|module pec_phase_step #(|module pec_phase_step_mutant #(' \
+	  --edit "pec_phase_step.sv|    if (reset)\n      valid_delay <= '0;\n    else\n      valid_delay <= {valid_delay[3:0], valid_in};|    valid_delay <= {valid_delay[3:0], valid_in};"
+
+check-survivor-proofs: $(SURVIVOR_PROOF_DIR)/valid_mutant
+	@failed=; start=$$(date +%s); \
+	$(call amplitude_compare_mutant,0_1000_0000,$(SURVIVOR_PROOF_DIR)/compare28); \
+	status=0; $(call amplitude_compare_proof,$(SURVIVOR_PROOF_DIR)/compare28,$(SURVIVOR_PROOF_DIR)/compare28.log) || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'Of those cells [0-9]* are proven and 0 are unproven' $(SURVIVOR_PROOF_DIR)/compare28.log; then \
+	  echo "amplitude compare bit 28: not proved (exit $$status)"; failed="$$failed compare28"; \
+	else \
+	  echo "amplitude compare bit 28: equivalent, $$(grep -o 'Of those cells [0-9]* are proven' $(SURVIVOR_PROOF_DIR)/compare28.log)"; \
+	fi; \
+	for proof in inl_clamp_proof:rise valid_reset_proof:minimum; do \
+	  name=$${proof%:*}; task=$${proof#*:}; \
+	  rc=0; $(call sby_run,$${name},$${task}) || rc=$$?; \
+	  result=$(call sby_result,$${name},$${task}); \
+	  echo "$$name $$task: $$result, exit status $$rc"; \
+	  [ "$$result" = PASS ] && [ $$rc = 0 ] || failed="$$failed $$name:$$task"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-survivor-proofs: not proved:$$failed"; exit 1; fi; \
+	echo "check-survivor-proofs: three proofs in $$(( $$(date +%s) - start )) s"
+
+check-survivor-proofs-fault: $(SURVIVOR_PROOF_DIR)/valid_mutant
+	@failed=; \
+	$(call amplitude_compare_mutant,2_0000_0000,$(SURVIVOR_PROOF_DIR)/compare33); \
+	status=0; $(call amplitude_compare_proof,$(SURVIVOR_PROOF_DIR)/compare33,$(SURVIVOR_PROOF_DIR)/compare33.log) || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'Found a total of [1-9][0-9]* unproven' $(SURVIVOR_PROOF_DIR)/compare33.log; then \
+	  echo "amplitude compare bit 33: not refuted (exit $$status)"; failed="$$failed compare33"; \
+	else \
+	  echo "amplitude compare bit 33: $$(grep -o 'Found a total of [0-9]* unproven' $(SURVIVOR_PROOF_DIR)/compare33.log) cells"; \
+	fi; \
+	for proof in inl_clamp_proof:fall valid_reset_proof:short; do \
+	  name=$${proof%:*}; task=$${proof#*:}; \
+	  rc=0; $(call sby_run,$${name},$${task}) || rc=$$?; \
+	  result=$(call sby_result,$${name},$${task}); \
+	  echo "$$name $$task: $$result, $$(grep -m1 -o 'failed assertion.*' $(SURVIVOR_PROOF_DIR)/$${name}_$$task.log || echo 'no counterexample')"; \
+	  [ "$$result" = FAIL ] && grep -q 'failed assertion' $(SURVIVOR_PROOF_DIR)/$${name}_$$task.log || failed="$$failed $$name:$$task"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-survivor-proofs-fault: these passed:$$failed"; exit 1; fi; \
+	echo "check-survivor-proofs-fault: every proof fails on its fault"
