@@ -96,22 +96,24 @@ $(EXTRA_FAULT_TARGETS): check-survivor-tests-fault-%:
 # - Lane 1's first phase step without its valid reset: with every core reset held for 7 or more edges, which a
 #   reset at the specification's minimum length gives, the lane's valid path is the same. The fault allows 5.
 
+# DESIGN_JSON=build/eco/src/design.json runs the same proofs on the patched copy.
 SURVIVOR_PROOF_DIR ?= build/survivor_proofs
 SURVIVOR_PROOF_TIMEOUT_S ?= 600
+SURVIVOR_PROOF_RTL = $(patsubst ./%,%,$(dir $(DESIGN_JSON)))rtl
 
 .PHONY: check-survivor-proofs check-survivor-proofs-fault
 
-amplitude_compare_mutant = python3 tests/fault_copy.py --out $(2) \
+amplitude_compare_mutant = python3 tests/fault_copy.py --design $(DESIGN_JSON) --out $(2) \
   --edit 'pec_horner.sv|module pec_horner \#(|module pec_horner_mutant \#(' \
   --edit "pec_horner.sv|if (y_sum >= 37'sh2_0000_0000)|if ((y_sum ^ 37'sh$(1)) >= 37'sh2_0000_0000)"
 
-amplitude_compare_proof = timeout $(SURVIVOR_PROOF_TIMEOUT_S) yosys -p "read_verilog -sv rtl/pec_horner.sv $(1)/pec_horner.sv; \
+amplitude_compare_proof = timeout $(SURVIVOR_PROOF_TIMEOUT_S) yosys -p "read_verilog -sv $(SURVIVOR_PROOF_RTL)/pec_horner.sv $(1)/pec_horner.sv; \
   chparam -set SATURATE 1 pec_horner pec_horner_mutant; proc; select -assert-count 1 pec_horner/t:\$$ge; \
   select -assert-count 1 pec_horner_mutant/t:\$$ge; opt_clean; equiv_make pec_horner pec_horner_mutant equiv; \
   hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status -assert" > $(2) 2>&1
 
-proof_env = INL_CLAMP_PROOF_HARNESS=$(CURDIR)/tests/inl_clamp_proof.sv INL_CLAMP_PROOF_RTL=$(CURDIR)/rtl \
-  VALID_RESET_PROOF_HARNESS=$(CURDIR)/tests/valid_reset_proof.sv VALID_RESET_PROOF_RTL=$(CURDIR)/rtl \
+proof_env = INL_CLAMP_PROOF_HARNESS=$(CURDIR)/tests/inl_clamp_proof.sv INL_CLAMP_PROOF_RTL=$(CURDIR)/$(SURVIVOR_PROOF_RTL) \
+  VALID_RESET_PROOF_HARNESS=$(CURDIR)/tests/valid_reset_proof.sv VALID_RESET_PROOF_RTL=$(CURDIR)/$(SURVIVOR_PROOF_RTL) \
   VALID_RESET_PROOF_MUTANT=$(CURDIR)/$(SURVIVOR_PROOF_DIR)/valid_mutant
 
 # Task $(2) of tests/$(1).sby into $(SURVIVOR_PROOF_DIR)/$(1)_$(2), whose status file holds the result.
@@ -119,13 +121,14 @@ sby_run = $(proof_env) timeout --kill-after=30 $(SURVIVOR_PROOF_TIMEOUT_S) sby -
   tests/$(1).sby $(2) > $(SURVIVOR_PROOF_DIR)/$(1)_$(2).log 2>&1
 sby_result = $$(cut -d ' ' -f 1 $(SURVIVOR_PROOF_DIR)/$(1)_$(2)/status 2>/dev/null || echo NONE)
 
-$(SURVIVOR_PROOF_DIR)/valid_mutant: rtl/pec_phase_step.sv tests/fault_copy.py
-	python3 tests/fault_copy.py --out $@ \
-	  --edit 'pec_phase_step.sv|module pec_phase_step #(|module pec_phase_step_mutant #(' \
-	  --edit "pec_phase_step.sv|    if (reset)\n      valid_delay <= '0;\n    else\n      valid_delay <= {valid_delay[3:0], valid_in};|    valid_delay <= {valid_delay[3:0], valid_in};"
+valid_reset_mutant = python3 tests/fault_copy.py --design $(DESIGN_JSON) --out $(SURVIVOR_PROOF_DIR)/valid_mutant \
+  --edit 'pec_phase_step.sv|module pec_phase_step \#(|module pec_phase_step_mutant \#(' \
+  --edit "pec_phase_step.sv|    if (reset)\n      valid_delay <= '0;\n    else\n      valid_delay <= {valid_delay[3:0], valid_in};|    valid_delay <= {valid_delay[3:0], valid_in};"
 
-check-survivor-proofs: $(SURVIVOR_PROOF_DIR)/valid_mutant
+check-survivor-proofs:
 	@failed=; start=$$(date +%s); \
+	mkdir -p $(SURVIVOR_PROOF_DIR); \
+	$(valid_reset_mutant); \
 	$(call amplitude_compare_mutant,0_1000_0000,$(SURVIVOR_PROOF_DIR)/compare28); \
 	status=0; $(call amplitude_compare_proof,$(SURVIVOR_PROOF_DIR)/compare28,$(SURVIVOR_PROOF_DIR)/compare28.log) || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q 'Of those cells [0-9]* are proven and 0 are unproven' $(SURVIVOR_PROOF_DIR)/compare28.log; then \
@@ -143,8 +146,10 @@ check-survivor-proofs: $(SURVIVOR_PROOF_DIR)/valid_mutant
 	if [ -n "$$failed" ]; then echo "check-survivor-proofs: not proved:$$failed"; exit 1; fi; \
 	echo "check-survivor-proofs: three proofs in $$(( $$(date +%s) - start )) s"
 
-check-survivor-proofs-fault: $(SURVIVOR_PROOF_DIR)/valid_mutant
+check-survivor-proofs-fault:
 	@failed=; \
+	mkdir -p $(SURVIVOR_PROOF_DIR); \
+	$(valid_reset_mutant); \
 	$(call amplitude_compare_mutant,2_0000_0000,$(SURVIVOR_PROOF_DIR)/compare33); \
 	status=0; $(call amplitude_compare_proof,$(SURVIVOR_PROOF_DIR)/compare33,$(SURVIVOR_PROOF_DIR)/compare33.log) || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'Found a total of [1-9][0-9]* unproven' $(SURVIVOR_PROOF_DIR)/compare33.log; then \
@@ -161,3 +166,38 @@ check-survivor-proofs-fault: $(SURVIVOR_PROOF_DIR)/valid_mutant
 	done; \
 	if [ -n "$$failed" ]; then echo "check-survivor-proofs-fault: these passed:$$failed"; exit 1; fi; \
 	echo "check-survivor-proofs-fault: every proof fails on its fault"
+
+# RELEASE 1.1 NARROW COMPARE
+# The seed 2 draw on the patched copy leaves bit 1 of lane 1's rise sum inverted where the narrow test compares
+# it with 3072 * 1024. The limit is 3 * 2^20, so no bit below 20 decides the compare, and the patched lane with
+# that change is equivalent to its own, register by register. The fault inverts bit 20.
+ECO_LANE_RTL := $(addprefix $(ECO_SRC)/rtl/,models/fakeram7_256x32.sv models/fakeram7_64x28.sv pec_sram_256x32.sv \
+  pec_sram_64x28.sv pec_horner.sv pec_phase_step.sv pec_amplitude.sv pec_width_map.sv pec_edge_compose.sv \
+  pec_inl_correct.sv pec_lane.sv)
+
+narrow_compare_mutant = python3 tests/fault_copy.py --design $(ECO_DESIGN) --out $(2) \
+  --edit 'pec_lane.sv|module pec_lane \#(|module pec_lane_mutant \#(' \
+  --edit "pec_lane.sv| rise_sum >= SUM_LIMIT)| (rise_sum ^ 24'sd$(1)) >= SUM_LIMIT)"
+
+narrow_compare_proof = timeout $(SURVIVOR_PROOF_TIMEOUT_S) yosys -p "read_slang --top pec_lane --top pec_lane_mutant \
+  -G LANE=1 -G ITERATIONS=3 --blackboxed-module pec_sram_256x32 --blackboxed-module pec_sram_64x28 \
+  $(ECO_LANE_RTL) $(1)/pec_lane.sv; proc; memory -nomap; memory_map; opt_clean; \
+  equiv_make pec_lane pec_lane_mutant equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_status -assert" \
+  > $(2) 2>&1
+
+.PHONY: check-survivor-proofs-eco1
+
+check-survivor-proofs-eco1: $(ECO_SRC)/applied
+	@failed=; start=$$(date +%s); \
+	for bit in 1:2 20:1048576; do \
+	  name=narrow$${bit%:*}; \
+	  $(call narrow_compare_mutant,$${bit#*:},$(SURVIVOR_PROOF_DIR)/$$name); \
+	  status=0; $(call narrow_compare_proof,$(SURVIVOR_PROOF_DIR)/$$name,$(SURVIVOR_PROOF_DIR)/$$name.log) || status=$$?; \
+	  proved=$$(grep -c 'Of those cells [0-9]* are proven and 0 are unproven' $(SURVIVOR_PROOF_DIR)/$$name.log || true); \
+	  echo "narrow compare bit $${bit%:*}: exit status $$status, $$(grep -o -E 'Of those cells [0-9]* are proven and [0-9]* are unproven' $(SURVIVOR_PROOF_DIR)/$$name.log || grep -o -E 'Found a total of [0-9]* unproven.*' $(SURVIVOR_PROOF_DIR)/$$name.log)"; \
+	  if [ $$name = narrow1 ] && { [ $$status -ne 0 ] || [ $$proved -ne 1 ]; }; then failed="$$failed bit 1 not proved"; fi; \
+	  if [ $$name = narrow20 ] && { [ $$status -eq 0 ] || ! grep -q 'Found a total of [1-9][0-9]* unproven' $(SURVIVOR_PROOF_DIR)/$$name.log; }; then \
+	    failed="$$failed bit 20 not refuted"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-survivor-proofs-eco1:$$failed"; exit 1; fi; \
+	echo "check-survivor-proofs-eco1: bit 1 proved equivalent and bit 20 refuted in $$(( $$(date +%s) - start )) s"
