@@ -91,14 +91,14 @@ set_input_delay {*}$dfe_outside -min 0 [get_ports rst_dfe_n]
 # The input delay counts from the domain's mean clock arrival, and -ignore_clock_latency takes the capture edge
 # at the clock's source, so a bound of one period would charge the tree's latency to the port path a second time.
 # Each bound therefore ends one period after the same mean arrival. With several corners loaded, as in the
-# layout flow, the earliest corner's mean is taken, which is the tighter bound.
+# layout flow, the helper names the loaded corners in its refusal, and the earliest mean is taken, which is the
+# tighter bound.
 proc reset_bound {clock period} {
     if {[catch {mean_clock_arrival $clock} arrival]} {
-        set arrival {}
-        foreach corner [sta::corners] {
-            lappend arrival [mean_clock_arrival $clock [$corner name]]
+        if {![regexp {name one of the corners (.*), or use} $arrival -> corners]} {
+            error $arrival
         }
-        set arrival [tcl::mathfunc::min {*}$arrival]
+        set arrival [tcl::mathfunc::min {*}[lmap corner $corners {mean_clock_arrival $clock $corner}]]
     }
     expr {$period + $arrival}
 }
