@@ -4,3 +4,11 @@ PEC_FAST := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 export SDC_FILE = $(abspath $(PEC_FAST)/../constraints/pec_fast_func.sdc)
 include $(PEC_FAST)/../flow/config.mk
+
+# POWER GRID
+# Strengthened below M9 over the INL tables and the east strip (pdn.tcl).
+export PDN_TCL = $(PEC_FAST)/pdn.tcl
+
+# ROUTING
+# Clock nets are routed with double spacing (clock_spacing.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PEC_FAST)/clock_spacing.tcl
