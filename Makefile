@@ -172,9 +172,9 @@ check:
 	signoff validate signoff/pec.toml
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
-# The sign-off command, then the project's own checks of what it does not measure, first for 1.0 and then for the
-# 1.1 ECO on its own database. Every step runs, and the target fails if any of them failed. The views are built
-# first, because sign-off holds the committed ones to them.
+# The sign-off command, then the project's own checks of what it does not measure, for each release on its own
+# database: 1.0, the 1.1 ECO and the 1.2 fast grade (fast/fast.mk). Every step runs, and a target fails if any
+# of its steps failed. The views are built first, because sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
@@ -182,10 +182,20 @@ OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute chec
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: $(STAGE_DIR)/gds.done views
+.PHONY: signoff-base signoff-eco
+signoff:
+	status=0; \
+	for release in signoff-base signoff-eco signoff-fast; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	exit $$status
+
+signoff-base: $(STAGE_DIR)/gds.done views
 	status=0; \
 	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff-eco: $(STAGE_DIR)/gds.done
+	status=0; \
 	for step in eco eco-equivalence eco-views; do $(MAKE) --no-print-directory $$step || status=1; done; \
 	signoff run signoff/pec_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in eco-checks check-narrow-proof check-narrow-lane-proof; do $(MAKE) --no-print-directory $$check || status=1; done; \

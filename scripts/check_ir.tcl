@@ -49,13 +49,15 @@ source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 
 # CELL POWER
 # Vectorless: every input port toggles in 10% of its clock's cycles and the activity is propagated through the
-# logic, with the clocks at their constraint periods (clk_core 1228.8 MHz).
+# logic, with the clocks at their constraint periods (clk_core 1228.8 MHz, 1290.24 MHz in the fast grade).
 set_power_activity -input -activity 0.1
 report_power > $out/power.rpt
 
 # SRAM POWER
 # Liberty gives the fakerams no real power, so every SRAM draws the specification's figure instead.
-set sram_mw [dict create fakeram7_256x32 4.0 fakeram7_64x28 1.5]
+# The figures are stated at 1228.8 MHz, and IR_SRAM_SCALE scales them with a faster clock.
+set sram_scale [setting IR_SRAM_SCALE 1.0]
+set sram_mw [dict create fakeram7_256x32 [expr {4.0 * $sram_scale}] fakeram7_64x28 [expr {1.5 * $sram_scale}]]
 set sram_total_mw 0.0
 set sram_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

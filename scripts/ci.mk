@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := ci-function ci-eco-function ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco-function ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan ci-fast
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 
@@ -140,8 +140,11 @@ $(PLACED_NETLIST):
 
 # EARLY SIGN-OFF AND FLOORPLAN
 
+CI_CONFIG ?= signoff/pec.toml
+CI_EARLY_OUT ?= build/signoff_early_ci
+
 ci-early: $(PLACED_DEF)
-	signoff run signoff/pec.toml -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff_early_ci \
+	signoff run $(CI_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out $(CI_EARLY_OUT) \
 	  2>&1 | tee $(CI_DIR)/early.log
 	@$(call signoff_verdict,$(CI_DIR)/early.log)
 

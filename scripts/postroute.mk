@@ -22,10 +22,11 @@ check-scan-shift:
 IR_LIMIT_PCT ?= 3.0
 IR_DIR ?= build/ir
 IR_THREADS ?= 3
+IR_SRAM_SCALE ?= 1.0
 
 check-ir:
 	mkdir -p $(IR_DIR)
-	IR_DEF=$(ROUTED_DEF) IR_SDC=$(ROUTED_SDC) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_OUT=$(IR_DIR) \
+	IR_DEF=$(ROUTED_DEF) IR_SDC=$(ROUTED_SDC) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_SRAM_SCALE=$(IR_SRAM_SCALE) IR_OUT=$(IR_DIR) \
 	  openroad -no_init -threads $(IR_THREADS) -exit scripts/check_ir.tcl > $(IR_DIR)/ir.log 2>&1 || true
 	grep -E '^(IR|SRAM)' $(IR_DIR)/ir.log || tail -20 $(IR_DIR)/ir.log
 	grep -qx 'IR PASS' $(IR_DIR)/ir.log

@@ -7,6 +7,8 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_SOURCE ?= build/flow/results/asap7/pec/base
 VIEWS_GENERATOR ?= make views
+# VIEWS_SDC_DIR holds the constraints of each mode as pec_MODE.sdc, such as the fast grade's copies.
+VIEWS_SDC_DIR ?= constraints
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 3
@@ -72,12 +74,12 @@ $(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_%: $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_%
 
 # write_timing_model can count a port's driving cell into every arc, and the top adds its own driver
 # again. The models are therefore written from copies without set_driving_cell.
-$(VIEWS_WORK)/pec_%_model.sdc: constraints/pec_%.sdc
+$(VIEWS_WORK)/pec_%_model.sdc: $(VIEWS_SDC_DIR)/pec_%.sdc
 	mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(VIEWS_DIR)/pec_%.sdc: constraints/pec_%.sdc
+$(VIEWS_DIR)/pec_%.sdc: $(VIEWS_SDC_DIR)/pec_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
