@@ -90,6 +90,16 @@ reason = "asynchronous reset ports, each synchronized by two flops in its own cl
 # Shift mode is not searched for crossings (it only shifts the chains), so it needs no entry. In shift the
 # synchronizers are bypassed by test_mode and the tester drives both resets on scan_clk.
 
+# EXTRA BENCH
+# Runs that the design's bench has no room for: test mode and its reset bypass, scan_clk running in functional
+# mode, a return to ON during DRAIN, and amplitudes whose low partial product carries.
+[[extra_bench]]
+top = "pec_extra_tb"
+files = ["tests/pec_extra_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/10fs"
+plusargs = ["+test=test_mode", "+test=scan_clock", "+test=drain_return", "+test=amplitude_products"]
+
 # COVERAGE
 
 [[coverage.exclude]]
