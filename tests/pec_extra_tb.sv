@@ -110,7 +110,7 @@ module pec_extra_tb #(
     end
   end
 
-  // scan_clk free-running beside the functional clocks, with a period that is no multiple of theirs
+  // FREE-RUNNING SCAN CLOCK
   initial begin
     #(3.7);
     forever begin
