@@ -69,9 +69,10 @@ that only this figure binds at a release, because an extra bench does not count 
 Survivors and their answers
 ---------------------------
 
-The numbers are those of ``mutants/mutants.csv`` in each run. The seed 3 draw is the same in
-both releases. The seed 2 draw differs in one mutant: 1.0 has number 28 in the amplitude
-evaluation, and 1.1 has number 27 in the narrow-pulse logic that 1.0 lacks.
+The numbers are those of ``mutants/mutants.csv`` in each run. The seed 3 draw leaves the same
+four survivors in both releases (the valid reset is number 99 in 1.0 and 100 in 1.1). The seed 2
+draw differs in one survivor: 1.0 has number 28 in the amplitude evaluation, and 1.1 has number
+27 in the narrow-pulse logic that 1.0 lacks.
 
 .. list-table::
    :header-rows: 1
