@@ -238,6 +238,10 @@ include scripts/power.mk
 
 include eco/eco.mk
 
+# EXTRA BENCH AND MUTANT SURVIVORS
+
+include tests/tests.mk
+
 # RELEASE 1.2 FAST GRADE
 
 include fast/fast.mk

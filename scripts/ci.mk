@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := ci-function ci-eco-function ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan ci-fast
+CI_STEPS := ci-function ci-eco-function ci-survivors ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan ci-fast
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 
@@ -55,6 +55,12 @@ ci-eco-function: eco-src
 	@$(call signoff_verdict,$(CI_DIR)/eco_function.log)
 	$(MAKE) --no-print-directory eco-vectors-check
 	$(MAKE) --no-print-directory check-narrow-proof
+
+# MUTANT SURVIVORS
+# The extra bench and the proofs for the survivors of the seed 2 and 3 draws, each with its fault target.
+ci-survivors: eco-src
+	$(MAKE) --no-print-directory check-survivor-tests check-survivor-tests-fault check-survivor-proofs \
+	  check-survivor-proofs-fault check-survivor-proofs-eco1
 
 # PLACEMENT
 

@@ -95,6 +95,16 @@ from = ["rst_core_n", "rst_dfe_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by two flops in its own clock domain"
 
+# EXTRA BENCH
+# Runs that the design's bench has no room for: test mode and its reset bypass, scan_clk running in functional
+# mode, a return to ON during DRAIN, and amplitudes whose low partial product carries.
+[[extra_bench]]
+top = "pec_extra_tb"
+files = ["build/eco/src/tests/pec_extra_tb.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/10fs"
+plusargs = ["+test=test_mode", "+test=scan_clock", "+test=drain_return", "+test=amplitude_products"]
+
 # COVERAGE
 
 [[coverage.exclude]]
