@@ -136,10 +136,11 @@ First review
        lets a netlist three times the planned size pass.
      - high
      - No change. The ceiling guards against runaway synthesis settings. The
-       size of about 50,000 is held by the cell count of every synthesis and
-       by the choice of ITERATIONS.
+       planned size, first estimated at 50,000 and now about 43,400 cells
+       from the 1.0 netlist, is held by the cell count of every synthesis
+       and by the choice of ITERATIONS.
      - sign-off ``size``, cell counts in the run table in ``runs/``
-     - passes (43,060 synthesized cells, 14% below the planned 50,000)
+     - passes (43,361 synthesized cells in 1.0, which set the planned size)
 
 
 Second review

@@ -84,7 +84,6 @@ What the release carries
 What is open
 ============
 
-- Size. 43,361 cells, 13% below the planned 50,000. The design is not padded.
 - One mutant of sign-off's draw survives: an inverted test enable on lane 1's
   clock gate, which changes no port. The project's own gate bench (``make
   check-clock-gates``) fails on it.

@@ -10,9 +10,11 @@ sample rate, and lane k (k = 0, 1, 2) owns carrier slot k of every sample
 interval.
 
 The block is one flat level in ASAP7, signed off at SS, 0.63 V, 100 C with
-clk_core at 813.8 ps, clk_dfe at 1627.6 ps and scan_clk at 10 ns. At about
-50,000 cells a flat run fits the machine, flat timing needs no abstracts, and
-the regional clock plan is easier to balance in one database.
+clk_core at 813.8 ps, clk_dfe at 1627.6 ps and scan_clk at 10 ns. The planned
+size is about 43,400 cells. At that size a flat run fits the machine, flat
+timing needs no abstracts, and the regional clock plan is easier to balance
+in one database. The fast grade of release 1.2 runs the same sources at
+775.0 ps (see `Fast grade`_).
 
 The ports, the formats of every word at them and the behaviour that a
 testbench checks are given in *pec interface*. This document gives the
@@ -72,8 +74,11 @@ Every cell that is not plain logic sits behind a wrapper: ``pec_sram_256x32``,
 ``pec_reset_sync``.
 
 ITERATIONS is the size parameter (legal 1 to 3). It was chosen after the first
-synthesis to bring the cell count nearest 50,000, which set it to 3 (the counts
-are in runs/). Throughput does not depend on it.
+synthesis to bring the cell count nearest the first estimate of 50,000 cells,
+which set it to 3 (the counts are in runs/). The 1.0 netlist at that setting
+has 43,361 cells (``make synth`` at the release commit 3a06047), so the
+planned size is now about 43,400 cells. Throughput does not depend on
+ITERATIONS.
 
 
 Arithmetic

@@ -168,3 +168,18 @@ signoff-fast: fast-gds fast-views
 	signoff run signoff/pec_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	exit $$status
+
+# RECORDS
+# Pictures, worst paths and the trunk report of the grade's routed database, under runs/fast. The sign-off run
+# of signoff/pec_fast.toml on the same DEF gives the parasitics, and power at SS, TT and FF its activity.
+FAST_RECORDS_MAKE = $(MAKE) --no-print-directory RECORDS_RESULTS=$(FAST_RESULTS) RECORDS_SIGNOFF=$(FAST_SIGNOFF) \
+  RECORDS_OUT=runs/fast RECORDS_WORK=$(FAST_DIR)/records RECORDS_SDC_DIR=$(FAST_SDC_DIR) RECORDS_NAME=pec_fast
+
+.PHONY: fast-records fast-power-corners
+
+fast-records: $(FAST_SDC_DIR)/pec_func.sdc $(FAST_SDC_DIR)/pec_shift.sdc
+	$(FAST_RECORDS_MAKE) records
+
+fast-power-corners:
+	$(MAKE) --no-print-directory POWER_RESULTS=$(FAST_RESULTS) POWER_SIGNOFF=$(FAST_SIGNOFF) \
+	  POWER_LIMITS=signoff/pec_fast.limits.toml POWER_DIR=$(FAST_DIR)/power_corners power-corners

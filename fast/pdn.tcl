@@ -41,8 +41,11 @@ set riser_count [expr {int(($core_east - $core_west - $riser_offset - 1.632) / 1
 puts "extra M7 risers: $riser_count pairs from x = [expr {$core_west + $riser_offset}] um"
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $riser_offset -number_of_straps $riser_count
 
-# M8 carries no signals, so its straps stand at 7.2 um instead of 10.8 um.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 5.4
+# M8 carries no signals, so its straps stand at 7.2 um instead of 10.8 um. The
+# M9 pins reach as far as the outermost M8 strap of their net, so the offset
+# keeps 1.0's outermost straps: VSS at 104.76 um, and no VDD strap above the
+# core.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # Via arrays above M6 need wider cut pitches than pdngen chooses: at its own

@@ -119,7 +119,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # CHECKS
 
 check-views: views
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) --constraints $(VIEWS_SDC_DIR)
 
 # The check must fail on a LEF that lacks a port. The copy drops tx_on and links every other view.
 VIEWS_FAULT := $(VIEWS_WORK)/fault
