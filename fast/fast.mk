@@ -7,7 +7,9 @@
 
 FAST_NAME ?= fast
 FAST_DIR ?= build/$(FAST_NAME)
-FAST_DESIGN := $(FAST_DIR)/design.json
+# The grade's description stands beside the copy's, because the project's checks find the copy's SRAM models
+# and test cells beside the description that they are given.
+FAST_DESIGN := $(ECO_SRC)/design_fast.json
 FAST_FUNC_SDC := constraints/pec_fast_func.sdc
 FAST_SDC_FILES := $(FAST_FUNC_SDC) constraints/pec_shift.sdc
 FAST_RESULTS := build/flow/results/asap7/$(TOP)/$(FAST_NAME)
@@ -28,7 +30,6 @@ FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN) \
 # DESIGN DESCRIPTION
 
 $(FAST_DESIGN): $(ECO_SRC)/applied fast/fast.mk
-	mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  periods = {"clk_core": 0.775, "clk_dfe": 1.55}; \
 	  [c.update(period_ns=periods[c["port"]], target_ns=periods[c["port"]]) for c in d["clocks"] if c["port"] in periods]; \

@@ -1,5 +1,5 @@
 include = "signoff/pec_fast.limits.toml"
-design = "build/fast/design.json"
+design = "build/eco/src/design_fast.json"
 
 # Release 1.2, the fast grade: a new implementation of the 1.1 sources at 1290.24 MHz in the 1.0 outline. The
 # design description is the patched copy's with the grade's clocks (fast/fast.mk), so the bench runs at 775.0 ps.
