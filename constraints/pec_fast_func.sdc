@@ -85,14 +85,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$dfe_outside -max 387.5 [get_ports rst_dfe_n]
 set_input_delay {*}$dfe_outside -min 0 [get_ports rst_dfe_n]
 
-# Neither reset has a fixed phase to its clock. The bound keeps each port's paths, to the first synchronizer
-# stage and through the glitch-free test bypass, within one period of its domain. Hold is not checked because the
-# second stage absorbs a late or early change.
-# The input delay counts from the domain's mean clock arrival, and -ignore_clock_latency takes the capture edge
-# at the clock's source, so a bound of one period would charge the tree's latency to the port path a second time.
-# Each bound therefore ends one period after the same mean arrival. With several corners loaded, as in the
-# layout flow, the helper names the loaded corners in its refusal, and the earliest mean is taken, which is the
-# tighter bound.
+# The bound of an asynchronous reset port ends one period after the domain's mean clock arrival, the same
+# arrival that the port's input delay counts from. With several corners loaded, as in the layout flow, the
+# helper names the loaded corners in its refusal, and the earliest mean is taken, which is the tighter bound.
 proc reset_bound {clock period} {
     if {[catch {mean_clock_arrival $clock} arrival]} {
         if {![regexp {name one of the corners (.*), or use} $arrival -> corners]} {
@@ -103,6 +98,10 @@ proc reset_bound {clock period} {
     expr {$period + $arrival}
 }
 
+# Neither reset has a fixed phase to its clock. The bound keeps each port's paths, to the first synchronizer
+# stage and through the glitch-free test bypass, within one period of its domain. Hold is not checked because the
+# second stage absorbs a late or early change. -ignore_clock_latency takes the capture edge at the clock's
+# source, so a bound of one period would charge the tree's latency to the port path a second time.
 set_max_delay [reset_bound clk_core 775.0] -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay [reset_bound clk_dfe 1550.0] -ignore_clock_latency -from [get_ports rst_dfe_n]
