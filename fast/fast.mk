@@ -176,7 +176,7 @@ signoff-fast: fast-gds fast-views
 FAST_RECORDS_MAKE = $(MAKE) --no-print-directory RECORDS_RESULTS=$(FAST_RESULTS) RECORDS_SIGNOFF=$(FAST_SIGNOFF) \
   RECORDS_OUT=runs/fast RECORDS_WORK=$(FAST_DIR)/records RECORDS_SDC_DIR=$(FAST_SDC_DIR) RECORDS_NAME=pec_fast
 
-.PHONY: fast-records fast-power-corners
+.PHONY: fast-records fast-power-corners fast-stage-timing-routed
 
 fast-records: $(FAST_SDC_DIR)/pec_func.sdc $(FAST_SDC_DIR)/pec_shift.sdc
 	$(FAST_RECORDS_MAKE) records
@@ -184,3 +184,17 @@ fast-records: $(FAST_SDC_DIR)/pec_func.sdc $(FAST_SDC_DIR)/pec_shift.sdc
 fast-power-corners:
 	$(MAKE) --no-print-directory POWER_RESULTS=$(FAST_RESULTS) POWER_SIGNOFF=$(FAST_SIGNOFF) \
 	  POWER_LIMITS=signoff/pec_fast.limits.toml POWER_DIR=$(FAST_DIR)/power_corners power-corners
+
+# ROUTED STAGE TIMING
+# The stage table of make stage-timing on the routed grade at SS, with the tree and sign-off's parasitics, so that
+# the narrow filter's routed slack stands beside its placed one.
+fast-stage-timing-routed: $(FAST_SDC_DIR)/pec_func.sdc
+	mkdir -p $(FAST_DIR)/stage_timing_routed
+	STAGE_CONES=1 CORNER=SS CORNER_DEF=$(FAST_RESULTS)/6_final.def CORNER_SDC=$(FAST_SDC_DIR)/pec_func.sdc \
+	  CORNER_SPEF=$(FAST_SIGNOFF)/parasitics/SS.spef CORNER_SIGNOFF=$(FAST_SIGNOFF) \
+	  CORNER_WORK=$(FAST_DIR)/stage_timing_routed \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl > $(FAST_DIR)/stage_timing_routed.log 2>&1 \
+	  || { tail -20 $(FAST_DIR)/stage_timing_routed.log; exit 1; }
+	grep -E '^(stage|FAIL|STAGE|PARASITICS|SIGNOFF)|^[a-z_0-9]+ +-?[0-9]' $(FAST_DIR)/stage_timing_routed.log \
+	  > $(FAST_DIR)/stage_timing_routed.txt
+	cat $(FAST_DIR)/stage_timing_routed.txt

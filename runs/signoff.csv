@@ -29,3 +29,18 @@ pec_eco1,setup_slack_ns,0.007611
 pec_eco1,synth_cells,44611
 pec_eco1,timed_endpoints,33690
 pec_eco1,wire_length_um,176093
+pec_fast,bench_latency_cycles,34
+pec_fast,bench_mpulse_per_s,3870.97
+pec_fast,cell_area_um2,7045.35
+pec_fast,core_area_um2,14971.1
+pec_fast,die_area_um2,16061.9
+pec_fast,excepted_endpoints,8
+pec_fast,exceptions,8
+pec_fast,hold_slack_ns,0.009772
+pec_fast,max_delays_ns,2.80522
+pec_fast,period_ns,0.775
+pec_fast,power_mw,72.8184
+pec_fast,setup_slack_ns,0.01372
+pec_fast,synth_cells,43655
+pec_fast,timed_endpoints,33690
+pec_fast,wire_length_um,172334

@@ -1,17 +1,23 @@
 # DESIGN
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
+# A placed database is timed with ideal clocks and placement parasitics. A routed one (CORNER_DEF) is loaded as
+# sign-off loads one corner, with the tree propagated and the sign-off run's parasitics.
+if { [info exists ::env(CORNER_DEF)] } {
+  source [file join [file dirname [info script]] load_corner.tcl]
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  suppress_message STA 1212
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_def $::env(STAGE_DEF)
+  read_sdc $::env(STAGE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
-suppress_message STA 1212
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(STAGE_DEF)
-read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 # STAGES
 # The clocks are ideal here, so a stage that the tree later helps can read negative. The report records slack
