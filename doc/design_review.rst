@@ -355,3 +355,74 @@ result of the ECO's sign-off run recorded in ``runs/signoff.csv`` under
      - IR passes (2.97% VDD in the own check, 2.77% in sign-off). The
        output region's insertion moves 1.1 ps at SS against 1.0, above
        the 1 ps expected of a frozen tree, and stays open
+
+Release 1.2 review
+==================
+
+The plan for the fast grade at 1290.24 MHz was worked through against the 1.0
+and 1.1 databases before any layout of the grade. The status gives the result
+of the grade's sign-off run recorded in ``runs/signoff.csv`` under
+``pec_fast`` (commit 42c7f23) and of ``make fast-checks`` on the same
+database. The runs are described in ``runs/fast.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - F1
+     - 1.0 was mapped with an 80 ps margin and placed at -8.0 ps with ideal
+       clocks. At a faster clock the near-critical stages start short, and
+       useful skew adds only a few picoseconds a stage along a lane.
+     - high
+     - The grade runs at 775.0 ps. A trial maps and places the 1.1 sources at
+       that period before any routing, and the grade goes on only if every
+       stage is within -38.8 ps at ideal clocks.
+     - ``make fast-stage-timing`` on the first placement, ``runs/fast.rst``
+     - passes: every stage positive at the first attempt (worst +11.3 ps)
+   * - F2
+     - The narrow filter met timing in the 1.1 ECO only with a 200 ps
+       synthesis margin, and its routed +20.7 ps at 813.8 ps is about
+       -17 ps at 775.0 ps.
+     - high
+     - The filter's cone gets a synthesis margin of its own, since the
+       synthesis tool has no path groups, and its own row in the stage
+       table.
+     - ``make fast-stage-timing`` (placed), ``make
+       fast-stage-timing-routed`` and sign-off ``slack`` (routed, SS)
+     - passes: +95.4 ps placed, +38.6 ps routed at SS
+   * - F3
+     - The rst_core_n bound is one period from the clock's source while the
+       port budget counts from the mean clock arrival, so the tree's latency
+       is charged twice. At 775.0 ps the path is about 11 ps short, and
+       faster cells would worsen its hold.
+     - high
+     - The bound ends one period after the domain's mean clock arrival, the
+       arrival that the budget counts from. The budget of 387.5 ps stays.
+     - sign-off ``slack`` (func at SS and FF), ``clocks`` (port registers),
+       ``exceptions``
+     - passes: +168 ps at SS, port registers within 6.5 ps of the mean
+   * - F4
+     - Power rises with the clock while the M9 straps, the abstract's supply
+       pins, cannot change. 2.77% would become about 3.04%.
+     - high
+     - M9 stays as in 1.0. M8 straps at 7.2 um, M7 risers doubled over the
+       INL tables and the east strip, M6 straps over the INL tables. IR is
+       judged at placement and after routing.
+     - sign-off ``ir`` and ``rebuilt``, ``make fast-check-ir``
+     - passes: 1.53% in sign-off, 2.07% in the own check, LEF equal to 1.0's
+   * - F5
+     - A die area goal alone passes a different outline or reordered pins,
+       and a throughput floor below three pulses per core cycle passes a
+       slower design.
+     - medium
+     - The configuration keeps ports, pins, pin order and outline of the 1.0
+       routed DEF and holds its LEF and pin table to the committed 1.0
+       views. The throughput floor is 3870.72 Mpulse/s.
+     - sign-off ``frozen``, ``rebuilt`` and ``goals``
+     - passes: frozen 4 of 4, rebuilt 8 of 8, 3871 Mpulse/s

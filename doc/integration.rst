@@ -544,3 +544,87 @@ power-corners`` on the same database and run.
 The 1.1 power figures hold the SRAMs in the same way as the 1.0 figures, so
 they are estimates too. The standard cells of the patch add 0.2 to 0.4 mW a
 copy.
+
+Release 1.2, the fast grade
+===========================
+
+The fast grade runs clk_core at 1290.24 MHz (775.0 ps) and clk_dfe at
+645.12 MHz (1550.0 ps), for 3870.72 Mpulse/s. It is a new layout of the 1.1
+function in the 1.0 outline, so nothing changes at the pins:
+
+- The abstract and the pin order are those of 1.0. Sign-off rebuilds the
+  grade's LEF and pin table and holds them equal to the committed
+  ``views/pec.lef`` and ``views/pec_pins.csv``, and its ``frozen`` check
+  holds ports, pins, pin order and outline to the 1.0 database. Cells,
+  wiring and the grid below M9 are new.
+- The six timing models of the grade are committed under ``fast/views/``.
+  Their port arcs stay within 0.52 ps of the flat database at SS and FF
+  (``make fast-views-commit``). ``make fast-views`` rebuilds the GDS, netlist,
+  SPEF and the grade's constraints under the 1.0 file names.
+- Latency is 33 and 34 core cycles, as in 1.1, which is 25.6 and 26.4 ns.
+
+The SoC supplies both clocks edge-aligned as before. The DFE, radio timer and
+converter array keep their budgets in picoseconds (650, 450 and 370 ps). The
+test ports and the resets get half the new core cycle, 387.5 ps. The port
+registers arrive at 257.9 to 262.1 ps at SS and 160.0 to 169.1 ps at FF, all
+within 6.5 ps of the mean (``runs/fast/trunk_report.txt``), so the SoC tree
+must deliver the clocks to the grade's pins about 15 ps earlier at SS than to
+the 1.0 pins.
+
+.. list-table:: Port arcs of the fast grade's timing models, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, worst over the ports
+     - SS
+     - FF
+   * - Stream setup / hold
+     - -28.9 / 103.9
+     - -46.4 / 86.0
+   * - tx_on setup / hold
+     - -22.2 / 102.3
+     - -35.1 / 84.5
+   * - Edge word clock-to-output, latest / earliest
+     - 431.7 / 378.7
+     - 243.6 / 206.9
+   * - s_axis_tready clock-to-output, latest / earliest
+     - 445.2 / 378.5
+     - 251.8 / 219.6
+
+The figures of the grade below are from its sign-off run with ``--record`` at
+commit 42c7f23 (``runs/fast/signoff_excerpt.txt``) and from ``make
+fast-power-corners`` on the same database and run. The SRAM powers are the
+specification's, scaled with the clock (4.2 and 1.575 mW), so the power
+figures are estimates as in 1.0.
+
+.. list-table:: Fast grade against 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1
+     - 1.2 fast grade
+   * - Worst setup at SS
+     - +7.6 ps
+     - +13.7 ps
+   * - Worst hold (func and shift, FF)
+     - +9.7 ps
+     - +9.8 ps
+   * - Static IR drop, worst rail
+     - 2.77%
+     - 1.53%
+   * - Cells placed
+     - 46,664
+     - 45,600
+   * - Power at the workload, SS, one copy (estimate)
+     - 57.3 mW
+     - 59.8 mW
+   * - Power at the workload, TT, one copy (estimate)
+     - 69.8 mW
+     - 72.8 mW
+   * - Power at the workload, FF, one copy (estimate)
+     - 86.8 mW
+     - 90.6 mW
+   * - Power at the workload, FF, four copies (estimate)
+     - 347.3 mW
+     - 362.3 mW

@@ -26,13 +26,13 @@ Ports
      - in
      - 1
      -
-     - Core clock, 813.8 ps.
+     - Core clock, 813.8 ps (775.0 ps in the fast grade).
    * - clk_dfe
      - in
      - 1
      -
-     - Stream clock, 1627.6 ps. Its rising edges coincide with every second
-       rising edge of clk_core.
+     - Stream clock, 1627.6 ps (1550.0 ps in the fast grade). Its rising
+       edges coincide with every second rising edge of clk_core.
    * - scan_clk
      - in
      - 1
@@ -355,7 +355,10 @@ The edge word of interval n is loaded at the clk_core edge
 Counted from the clk_dfe edge at which the DFE launches the beat (two core
 cycles before c0), the latency at the shipped setting of three iterations is
 33 core cycles for even and 34 for odd samples (28 and 29 at two iterations).
-Words of consecutive intervals leave on consecutive core cycles. The edge word changes only at clk_core edges and
+That is 26.9 and 27.7 ns at 1228.8 MHz, and 25.6 and 26.4 ns in the fast grade
+at 1290.24 MHz. Words of consecutive intervals leave on consecutive core
+cycles, so the block sends 3686.4 Mpulse/s, or 3870.72 Mpulse/s in the fast
+grade. The edge word changes only at clk_core edges and
 holds for the whole cycle.
 
 

@@ -194,10 +194,11 @@ What is open
   where a frozen tree should move less than 1 ps (``signoff/pending``). No
   clock wire moved. The new wires beside the output clock leaves add
   coupling, and eight placements and routings of the patch did not bring it below 1 ps.
-- Everything that is open in 1.0 stays open: the size below the plan, the
-  surviving mutant at lane 1's clock gate, the SRAM estimates, and the slot
-  codes and latency to be agreed with the converter array and the DPD
-  alignment.
+- Everything that is open in 1.0 stays open: the surviving mutant at lane 1's
+  clock gate, the SRAM estimates, and the slot codes and latency to be agreed
+  with the converter array and the DPD alignment. The size below the first
+  estimate of 50,000 cells is no longer a miss, since the planned size is now
+  about 43,400 cells.
 
 Release run
 ===========

@@ -914,3 +914,61 @@ fifteen hold about 600 flops each and a full load takes about 6 us at 10 ns.
 A scan shift simulation runs through every chain, and the four-state reset
 check simulates a reset from unknown state and requires every control output
 to be known after it.
+
+Fast grade
+==========
+
+Release 1.2 is a speed grade of the same block for carriers higher in the
+band. It is a new implementation of the 1.1 sources, with new synthesis,
+placement, clock tree and routing, in the 1.0 outline and with the 1.0 pins
+and abstract, so that the SoC can place either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 and 1.1
+     - Fast grade (1.2)
+   * - clk_core
+     - 1228.8 MHz (813.8 ps)
+     - 1290.24 MHz (775.0 ps), 10.5 x 122.88 MHz
+   * - clk_dfe
+     - 614.4 MHz (1627.6 ps)
+     - 645.12 MHz (1550.0 ps)
+   * - Setup uncertainty, clk_core and clk_dfe
+     - 24.4 ps and 48.8 ps
+     - 23.25 ps and 46.5 ps
+   * - Throughput
+     - 3686.4 Mpulse/s
+     - 3870.72 Mpulse/s
+   * - Latency, even and odd sample
+     - 33 and 34 core cycles, 26.9 and 27.7 ns
+     - 33 and 34 core cycles, 25.6 and 26.4 ns
+   * - Functional port budget (test ports, resets)
+     - 407 ps
+     - 387.5 ps
+   * - SRAM power, 256x32 and 64x28
+     - 4.0 and 1.5 mW
+     - 4.2 and 1.575 mW
+
+The DFE, radio timer and converter array keep their budgets in picoseconds
+(650, 450 and 370 ps). Function, pipeline, latency in cycles, memories, scan
+and the clock structure are those of 1.1.
+
+Three things differ from 1.0 in the implementation:
+
+* Synthesis maps against 775.0 ps with the 80 ps margin of 1.0, and the
+  narrow filter's cone (INL products through the correction and the narrow
+  decision to the edge word registers) gets 40 ps more, because the
+  synthesis tool has no path groups.
+* The power grid below M9 is stronger: M8 straps at 7.2 um instead of
+  10.8 um, a second M7 riser pair from the INL tables to the east edge, and
+  M6 straps over the INL tables. M9 is that of 1.0, since its straps are the
+  abstract's supply pins.
+* Every clock net is routed with double spacing.
+
+The reset ports' bound ends one period after the domain's mean clock arrival,
+the same arrival that their input delay counts from. The 1.0 bound ended one
+period after the clock's source and so charged the tree's latency to the port
+path twice, which the faster clock no longer leaves room for.
+

@@ -29,3 +29,10 @@ eco1-I,a55334d+ (as H; double spacing),3,GDS (slack and parasitics only),,,+15.9
 eco1-J,c307a34,3,GDS (signed off),46664,7154,+7.6 (+20.7 through the patch),0,+9.7,,0,eco1.rst
 eco1-K,1cdc2e3+ (as J; filter west of 140 um),3,GDS (slack and parasitics only),,,+1.7 (through the patch at placement),,,,,eco1.rst
 eco1-L,14cc066+ (as J; fanout nets at double spacing),3,GDS (slack and parasitics only),,,-3.9 (through the patch at placement),,,,,eco1.rst
+fast-trial,70a9729,3,placement (775.0 ps; ideal clocks),43664,7697,+11.3 (every stage; filter +95.4),,,,,fast.rst
+fast-A,70a9729+ (1.0 grid and clock routing),3,GDS (slack and parasitics only),,,+12.7,0,+9.9,0,0,fast.rst
+fast-B,2a289fa (grid strengthened; clock nets at double spacing),3,GDS (slack; LEF differs),,,+22.7,0,+9.5,0,0,fast.rst
+fast-C,2a289fa+ (as B; 13 M8 pairs),3,GDS (slack; LEF differs),,,+21.1,0,+8.7,0,0,fast.rst
+fast-C',2a289fa+ (as C; no clock spacing),3,GDS (slack only),,,+21.9,0,+8.7,0,0,fast.rst
+fast-D,f94e0be (M8 from 1.8 um; LEF equal),3,GDS (sign-off failed exceptions),45600,7045,+13.7,0,+9.8,0,0,fast.rst
+fast-D',42c7f23 (as D; comment order),3,GDS (signed off),45600,7045,+13.7,0,+9.8,0,0,fast.rst
