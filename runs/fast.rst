@@ -322,5 +322,5 @@ What was not run or not checked
   1.0.
 - Hold was repaired with the flow's 10 ps margin and no further hold ECO was
   needed. The reset hold ECO of 1.0 (``flow/eco_hold.tcl``) ran and found
-  29.4 ps in the flow's timing against its 20 ps target, so it added nothing.
+  35.2 ps in the flow's timing against its 20 ps target, so it added nothing.
 - Power at SS and FF is the project's own estimate. Sign-off judges it at TT.
