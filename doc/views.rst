@@ -14,6 +14,14 @@ The abstract, the six timing models and the pin order are also committed under
 ``views/``, so that an integrator can take them without running the flow. The
 constraints are those of ``constraints/``.
 
+Releases 1.1 and 1.2 keep the 1.0 abstract and pin order, and sign-off holds
+the LEF and pin table built from their databases equal to the files in
+``views/``. Only their timing models differ. They are committed under
+``eco/views/`` (``make eco-views``) and ``fast/views/`` (``make fast-views``).
+The fast grade's views carry its own constraints under the 1.0 file names
+(``pec_func.sdc`` is a copy of ``constraints/pec_fast_func.sdc``), so its
+Liberty models are timed at 775.0 ps.
+
 
 Views
 =====
