@@ -180,8 +180,9 @@ sign-off's lock, design and bench checks at 775.0 ps, synthesis and the flow thr
 placed-database checks, the equivalence of the placed netlist with the patched RTL and `signoff run
 --early` on the placed DEF (`ci-fast`).
 
-A whole `make ci` took 430 s on this 15-core machine (eight threads) in a fresh clone with an empty HOME at
-commit daec2d1, 158 s of it in the 1.1 function checks.
+A whole `make ci` took 631 s (10 min 31 s) on this 15-core machine (eight threads) in a fresh clone with an
+empty HOME at commit 945a7a3: 151 s in the 1.1 function checks, 20 s for the survivors and 200 s for the fast
+grade.
 
 | Target | What it does |
 |---|---|
