@@ -108,8 +108,9 @@ Layout runs
 -----------
 
 Each run is the whole flow from synthesis, 1 min 40 s to 1 min 50 s on 8
-threads. Runs A to D were judged by sign-off's ``slack``, ``clocks`` and
-``ir`` checks and by the own IR check, then by the whole sign-off run.
+threads. Runs A to C' were judged by sign-off's ``slack`` and ``clocks``
+checks (and ``ir`` for B) and by the own IR check, D and D' by the whole
+sign-off run.
 
 .. list-table::
    :header-rows: 1
