@@ -220,3 +220,95 @@ sign-off and own checks, then builds the ECO on that database (``make eco``),
 its views, its sign-off (``signoff/pec_eco1.toml``) and its own checks
 (``make eco-checks``). ``make eco`` alone builds the 1.1 database once the
 1.0 database exists.
+
+
+======================
+pec release notes, 1.2
+======================
+
+Release v1.2 is commit 3fa21ed, the commit that the release run built
+(``runs/release12_excerpt.txt``). Release 1.2 is the fast grade of 1.1:
+clk_core at 1290.24 MHz (775.0 ps), clk_dfe at 645.12 MHz (1550.0 ps), and
+3870.72 Mpulse/s. Function, latency in core cycles, ports, pins, pin order,
+outline and abstract are those of 1.1, so the SoC can place either grade.
+
+It is a new implementation of the 1.1 sources, with its own synthesis,
+placement, clock tree and routing (``fast/``, ``runs/fast.rst``). Releases
+1.0 and 1.1 stay as they are, and ``make`` and ``make eco`` still rebuild
+their databases bit for bit.
+
+What changed
+============
+
+- Synthesis maps the patched sources against 775.0 ps, with the 80 ps margin
+  of 1.0 and 40 ps more on the narrow filter's cone. The first placement had
+  every stage positive at ideal clocks, so the grade went on to routing.
+- The power grid below M9 is stronger: M8 straps at 7.2 um, a second M7
+  riser pair from the INL tables to the east edge, M6 straps over the INL
+  tables. M9, whose straps are the abstract's supply pins, is that of 1.0.
+- Every clock net is routed with double spacing.
+- The reset ports' bound ends one period after the domain's mean clock
+  arrival, the arrival that their port budget counts from
+  (``constraints/pec_fast_func.sdc``).
+- The grade's timing models are in ``fast/views/``. The LEF abstract and the
+  pin order are those of ``views/``.
+- An extra bench and proofs answer the survivors of the mutant draws with
+  seeds 2 and 3 in all releases (``runs/mutants_seeds.rst``).
+
+Figures
+=======
+
+From the sign-off run of ``signoff/pec_fast.toml`` recorded at commit 42c7f23
+(6_final.def sha256 365d7d76a25e) and the project's own checks on the same
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, func SS
+     - +13.7 ps (lane 2 amplitude stage), narrow filter +38.6 ps
+   * - Hold slack, every mode and corner
+     - +9.8 ps (func and shift FF)
+   * - Static IR drop
+     - 1.53% (sign-off), 2.07% VDD and 1.90% VSS (own check)
+   * - Trunk taps, spread, insertion, skew
+     - 106.7 to 115.8 ps, 9.2 ps, 266.0 ps, 19.2 ps (SS)
+   * - Cells placed, SLVT share
+     - 45,600, 10.7%
+   * - Power at the workload, TT
+     - 72.8 mW, of which 45.8 mW in the SRAMs
+   * - Coverage, mutants
+     - 100% lines and branches, 29 of 30 and 20 of 20
+
+What is open
+============
+
+- The 1.1 trunk comparison (``signoff/pending``) stays open for 1.1. It does
+  not apply to the grade, whose tree is new.
+- The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
+  slot codes and latency to be agreed with the converter array and the DPD
+  alignment are open as in 1.0.
+
+Release run
+===========
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 3fa21ed, with an
+empty build folder and the lock beside it, took 61 min 25 s on a 15-core
+machine (flow on eight threads, sign-off on twelve). It rebuilt the 1.0
+(6_final.def sha256 9a59d71a9cfe), 1.1 (8d4973617370) and 1.2
+(365d7d76a25e) databases identical to the recorded ones. The three sign-offs
+gave SIGNOFF PASS, with 30, 31 and 31 checks, and ``make fast-checks``
+passed. Every own check of 1.0 passed, and of 1.1 every one but the trunk
+comparison, which ended the run with exit status 2.
+
+Rebuilding the releases
+=======================
+
+``make signoff`` runs ``make signoff-base`` (1.0), ``make signoff-eco`` (1.1)
+and ``make signoff-fast`` (1.2) in turn. Each builds its database and views,
+runs its sign-off and its own checks, and can be run alone once the
+databases that it starts from exist. ``make fast-gds`` alone builds the
+grade's database from the patched copy of the sources.

@@ -117,7 +117,19 @@ twelve): the 1.0 database came out identical (9a59d71a9cfe), and so did the 1.1 
 Both sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 for 1.1) and every own check passed but the 1.1
 trunk comparison (+1.1 ps, listed in `signoff/pending`), so the run ended with exit status 2
 ([runs/release11_excerpt.txt](runs/release11_excerpt.txt)). What changed, the figures and how to rebuild
-both releases are in [doc/release_notes.rst](doc/release_notes.rst).
+the releases are in [doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.2, the fast grade, adds `fast/` (flow settings, power grid, clock spacing, make include and its six
+timing models in `fast/views/`), its constraints `constraints/pec_fast_func.sdc` and its sign-off
+configuration `signoff/pec_fast.toml` with the locked limits of the grade. The abstract and pin order stay
+those of `views/`, so the SoC can swap the grades. `make signoff` now runs `signoff-base`, `signoff-eco` and
+`signoff-fast`. **Release v1.2 is commit 3fa21ed**, which the release run (`make signoff
+SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder and the lock beside it) built in
+61 min 25 s on this 15-core machine (flow on eight threads, sign-off on twelve). The 1.0 (9a59d71a9cfe), 1.1
+(8d4973617370) and 1.2 (365d7d76a25e) databases came out identical to the recorded ones. The three
+sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 for 1.1, 31 for 1.2), and every own check passed but
+the 1.1 trunk comparison again, so the run ended with exit status 2; `signoff-base` and `signoff-fast`
+passed in full ([runs/release12_excerpt.txt](runs/release12_excerpt.txt)).
 
 ## Targets and results
 
