@@ -58,7 +58,7 @@ and the 1.2 figures from 42c7f23, each with its recorded sign-off run
 - **Size.** The plan's first estimate was 50,000 cells. The 1.0 netlist has 43,361 cells at the setting
   nearest it (`make synth` at 3a06047, [runs/synthesis_size.rst](runs/synthesis_size.rst)), so the planned
   size is now about 43,400 cells and the count is no longer a miss.
-- **Known weaknesses of the tests.** One mutant of sign-off's draw survives in both releases (29 of 30
+- **Known weaknesses of the tests.** One mutant of sign-off's draw survives in every release (29 of 30
   caught): an inverted test enable on lane 1's clock gate. It changes no port in either mode.
   `make check-clock-gates`, a bench of its own that watches each gated clock against its enable and
   scan_en, fails on that mutant, but sign-off cannot build that bench against its mutated netlist. The
