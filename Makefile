@@ -41,10 +41,12 @@ BUILD_READY := $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; e
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is redone when
 # the content of its inputs changes and never for a date alone.
+# The new stamp is written under a name of its own process and renamed into place, so that two makes running
+# side by side never read or install half of one.
 define write_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) /dev/null; echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1) /dev/null; echo '$(2)'; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE

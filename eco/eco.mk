@@ -20,28 +20,33 @@ $(ECO_DIR)/src.sha256: FORCE
 	$(call write_stamp,$$(find $(ECO_COPIED) -type f ! -name '*.pyc' | sort) $(ECO_PATCHES) eco/eco.mk,)
 
 # The copy's design.json gets the prefix on every path that names a copied file.
-# The copy is made beside the old one and swapped in at the end, so that a run reading the old copy never
-# sees a half-made one.
+# The copy is made in a folder of its own process, and swapped in under a lock. Two makes that both find the copy
+# out of date (two invocations side by side, each needing it) each make one, and the second to take the lock
+# finds the copy of the same inputs already in place, keeps it and drops its own. A make reading the copy thus
+# never sees a half-made one, nor one replaced while it reads. The copy's applied file holds the hash of the
+# stamp that it was made from.
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
-	rm -rf $(ECO_SRC).new $(ECO_SRC).old
-	mkdir -p $(ECO_SRC).new
-	cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	find $(ECO_SRC).new -name __pycache__ -prune -exec rm -rf {} +
+	new=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
+	cp -r $(ECO_COPIED) $$new/; \
+	find $$new -name __pycache__ -prune -exec rm -rf {} +; \
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
-	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
-	done
+	  patch -p1 -s -f --no-backup-if-mismatch -d $$new < $$patch; \
+	done; \
 	python3 -c 'import json, sys; \
 	  prefix = sys.argv[2] + "/"; d = json.load(open(sys.argv[1])); \
 	  fix = lambda p: prefix + p if p.split("/")[0] in ("rtl", "model", "tb", "tests") else p; \
 	  d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; d["model"] = fix(d["model"]); \
 	  b = d["bench"]; b["files"] = [fix(p) for p in b["files"]]; b["inc"] = [fix(p) for p in b["inc"]]; \
 	  b["data"] = [fix(p) for p in b["data"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2); open(sys.argv[1], "a").write("\n")' $(ECO_SRC).new/design.json $(ECO_SRC)
-	touch $(ECO_SRC).new/applied
-	if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
-	mv $(ECO_SRC).new $(ECO_SRC)
-	rm -rf $(ECO_SRC).old
+	  json.dump(d, open(sys.argv[1], "w"), indent=2); open(sys.argv[1], "a").write("\n")' $$new/design.json $(ECO_SRC); \
+	sha256sum < $< > $$new/applied; \
+	chmod 755 $$new; \
+	flock $(ECO_DIR)/src.lock sh -c 'if cmp -s "$$1/applied" "$$2/applied"; then \
+	    echo "the copy of these inputs is in place already"; rm -rf "$$2"; touch "$$1/applied"; \
+	  else \
+	    old=$$1.old.$$$$; if [ -d "$$1" ]; then mv "$$1" "$$old"; fi; mv "$$2" "$$1"; rm -rf "$$old"; \
+	  fi' swap $(ECO_SRC) $$new
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as 1.0, into a folder of its own, but for the setup margin. Only the
@@ -141,3 +146,16 @@ eco-equivalence: $(ECO_STAGE_DIR)/final.done
 
 include eco/proof.mk
 include eco/lane_proof.mk
+
+# PARALLEL MAKE
+# The copy built by two makes side by side, and by one make -j of two targets that need it, against the copy
+# of a serial make (scripts/check_parallel_src.sh); the fault target changes a file of a parallel copy and must
+# fail.
+.PHONY: check-parallel-src check-parallel-src-fault
+check-parallel-src:
+	scripts/check_parallel_src.sh --work build/parallel_src
+
+check-parallel-src-fault:
+	if scripts/check_parallel_src.sh --fault --work build/parallel_src_fault; then \
+	  echo "the check passed a changed copy"; exit 1; fi
+	echo "the check failed on a changed copy, as it must"

@@ -2,7 +2,8 @@
 
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := ci-function ci-eco-function ci-survivors ci-place ci-checks ci-faults ci-equivalence ci-early ci-floorplan ci-fast
+CI_STEPS := ci-function ci-eco-function ci-survivors ci-parallel-src ci-place ci-checks ci-faults ci-equivalence ci-early \
+  ci-floorplan ci-fast
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 
@@ -61,6 +62,11 @@ ci-eco-function: eco-src
 ci-survivors: eco-src
 	$(MAKE) --no-print-directory check-survivor-tests check-survivor-tests-fault check-survivor-proofs \
 	  check-survivor-proofs-fault check-survivor-proofs-eco1
+
+# PARALLEL MAKE
+# The patched copy made by makes side by side equals a serial make's, and the check fails on a changed copy.
+ci-parallel-src:
+	$(MAKE) --no-print-directory check-parallel-src check-parallel-src-fault
 
 # PLACEMENT
 
