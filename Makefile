@@ -69,7 +69,7 @@ $(SYNTH_DIR)/pec.v: $(SYNTH_DIR)/inputs.sha256
 
 FLOW_WORK := $(CURDIR)/build/flow
 STAGE_DIR := build/flow/stages
-# FLOW_ARGS takes another flow configuration and variant, such as the fast grade's (fast/fast.mk), and
+# FLOW_ARGS takes another flow configuration and variant, such as a speed grade's (scripts/grade.mk), and
 # LAYOUT_DIRS the folders whose files every layout stage hashes.
 FLOW_ARGS ?=
 LAYOUT_DIRS ?= flow
@@ -142,6 +142,14 @@ $(STAGE_DIR)/route.done: $(STAGE_DIR)/route.sha256
 	$(ORFS) clean_route
 	$(ORFS) do-route
 	touch $@
+# The global routes alone, from the same inputs as the route stage, for a trial's reading before detailed
+# routing. make route redoes them.
+.PHONY: global-route
+global-route: $(STAGE_DIR)/grt.done
+$(STAGE_DIR)/grt.done: $(STAGE_DIR)/route.sha256
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
 $(STAGE_DIR)/finish.done: $(STAGE_DIR)/finish.sha256
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
@@ -175,8 +183,8 @@ check:
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
 # The sign-off command, then the project's own checks of what it does not measure, for each release on its own
-# database: 1.0, the 1.1 ECO and the 1.2 fast grade (fast/fast.mk). Every step runs, and a target fails if any
-# of its steps failed. The views are built first, because sign-off holds the committed ones to them.
+# database: 1.0, the 1.1 ECO, the 1.2 fast grade and the 1.3 upper grade (scripts/grade.mk). Every step runs,
+# and a target fails if any of its steps failed. The views are built first, because sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
@@ -187,7 +195,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
-	for release in signoff-base signoff-eco signoff-fast; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	for release in signoff-base signoff-eco signoff-fast signoff-upper; do $(MAKE) --no-print-directory $$release || status=1; done; \
 	exit $$status
 
 signoff-base: $(STAGE_DIR)/gds.done views
@@ -244,6 +252,8 @@ include eco/eco.mk
 
 include tests/tests.mk
 
-# RELEASE 1.2 FAST GRADE
+# RELEASE 1.2 FAST GRADE AND RELEASE 1.3 UPPER GRADE
 
+include scripts/grade.mk
 include fast/fast.mk
+include upper/upper.mk

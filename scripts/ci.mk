@@ -3,7 +3,7 @@
 CI_DIR := build/ci
 CI_THREADS ?= 8
 CI_STEPS := ci-function ci-eco-function ci-survivors ci-parallel-src ci-place ci-checks ci-faults ci-equivalence ci-early \
-  ci-floorplan ci-fast
+  ci-floorplan fast-ci upper-ci
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 

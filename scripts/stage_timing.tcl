@@ -1,8 +1,21 @@
 # DESIGN
 # A placed database is timed with ideal clocks and placement parasitics. A routed one (CORNER_DEF) is loaded as
-# sign-off loads one corner, with the tree propagated and the sign-off run's parasitics.
+# sign-off loads one corner, with the tree propagated and the sign-off run's parasitics. A globally routed
+# database of the layout flow (STAGE_DB) is read by the flow's own tool, the only one that reads it, with the
+# tree propagated and the parasitics of its global routes.
 if { [info exists ::env(CORNER_DEF)] } {
   source [file join [file dirname [info script]] load_corner.tcl]
+} elseif { [info exists ::env(STAGE_DB)] } {
+  suppress_message STA 1212
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(STAGE_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "PARASITICS global routes of $::env(STAGE_DB), clocks propagated"
 } else {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
