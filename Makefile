@@ -143,11 +143,10 @@ $(STAGE_DIR)/route.done: $(STAGE_DIR)/route.sha256
 	$(ORFS) do-route
 	touch $@
 # The global routes alone, from the same inputs as the route stage, for a trial's reading before detailed
-# routing. make route redoes them.
+# routing. make route redoes them. The routed results are kept, because the same tree gives the same routes.
 .PHONY: global-route
 global-route: $(STAGE_DIR)/grt.done
 $(STAGE_DIR)/grt.done: $(STAGE_DIR)/route.sha256
-	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 $(STAGE_DIR)/finish.done: $(STAGE_DIR)/finish.sha256

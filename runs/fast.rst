@@ -222,6 +222,12 @@ the port budget of 387.5 ps is unchanged. At SS the path now has +168 ps.
 The first synchronizer stage stays on the regional tree, and the port
 registers are 5.3 ps (SS) to 6.5 ps (FF) from their clock's mean.
 
+A weakness of this release's constraint file: with several corners loaded,
+``reset_bound`` finds them in the text of the arrival helper's refusal. A
+changed message would break the constraint. The released file stays as it
+is, and the upper grade's file (release 1.3) asks the timer for the current
+mode's corners instead (``runs/upper.rst``).
+
 Sign-off and own checks
 -----------------------
 

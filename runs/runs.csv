@@ -36,3 +36,5 @@ fast-C,2a289fa+ (as B; 13 M8 pairs),3,GDS (slack; LEF differs),,,+21.1,0,+8.7,0,
 fast-C',2a289fa+ (as C; no clock spacing),3,GDS (slack only),,,+21.9,0,+8.7,0,0,fast.rst
 fast-D,f94e0be (M8 from 1.8 um; LEF equal),3,GDS (sign-off failed exceptions),45600,7045,+13.7,0,+9.8,0,0,fast.rst
 fast-D',42c7f23 (as D; comment order),3,GDS (signed off),45600,7045,+13.7,0,+9.8,0,0,fast.rst
+upper-A-trial,528911b,3,global routing (739.8 ps; propagated clocks; global-route parasitics),43734,7753,+9.1 (every stage; placed at ideal clocks -5.5),,,0,,upper.rst
+upper-A,528911b,3,GDS (signed off),45515,7096,+18.1,0,+9.7,0,0,upper.rst

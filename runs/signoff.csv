@@ -44,3 +44,18 @@ pec_fast,setup_slack_ns,0.01372
 pec_fast,synth_cells,43655
 pec_fast,timed_endpoints,33690
 pec_fast,wire_length_um,172334
+pec_upper,bench_latency_cycles,34
+pec_upper,bench_mpulse_per_s,4055.15
+pec_upper,cell_area_um2,7096.3
+pec_upper,core_area_um2,14971.1
+pec_upper,die_area_um2,16061.9
+pec_upper,excepted_endpoints,8
+pec_upper,exceptions,8
+pec_upper,hold_slack_ns,0.009699
+pec_upper,max_delays_ns,2.66117
+pec_upper,period_ns,0.7398
+pec_upper,power_mw,76.7895
+pec_upper,setup_slack_ns,0.018063
+pec_upper,synth_cells,43725
+pec_upper,timed_endpoints,33690
+pec_upper,wire_length_um,171389
