@@ -426,3 +426,56 @@ database. The runs are described in ``runs/fast.rst``.
        views. The throughput floor is 3870.72 Mpulse/s.
      - sign-off ``frozen``, ``rebuilt`` and ``goals``
      - passes: frozen 4 of 4, rebuilt 8 of 8, 3871 Mpulse/s
+
+Release 1.3 review
+==================
+
+The plan for the upper grade at 1351.68 MHz (739.8 ps) was worked through
+against its limits and the fast grade's records before any layout of the
+grade. The limits' periods, uncertainties, port budgets, SRAM power and
+throughput floor recomputed correctly, and the two findings below changed the
+plan. The status gives the result of the grade's sign-off run recorded in
+``runs/signoff.csv`` under ``pec_upper`` (commit 528911b) and of ``make
+upper-checks`` on the same database. The runs are described in
+``runs/upper.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - U1
+     - The go limit at placement could never give a no-go. The fast grade's
+       final placement less 34.2 ps puts the worst stage at -25.7 ps, inside
+       a limit of -37.0 ps (5% of the period), so a trial that gains nothing
+       from mapping is a go. The 5% came from 1.0, where routing gained about
+       34 ps, but in 1.2 phase sum lost 44.4 ps from placement to routing,
+       width 35.5 ps and the edge word with the filter 55.8 ps.
+     - high
+     - The trial goes through the clock tree and global routing. It is a go
+       when every stage, timed with propagated clocks and the global routes'
+       parasitics, is within 2% of the period (-14.8 ps). The placed table at
+       ideal clocks is kept beside it.
+     - ``make upper-stage-timing-grt``, run A in ``runs/upper.rst``
+     - passes: every stage positive at the first attempt (worst +9.1 ps,
+       phase u x mu), placed worst -5.5 ps (amplitude)
+   * - U2
+     - The routed budget named one endpoint where six stages miss. The fast
+       grade's routed stage table less 34.2 ps gives amplitude -20.5 ps,
+       center move -15.2, width product -10.3, C2 x mu -7.2, u x mu -5.5 and
+       phase sum -5.4, about 64 ps over six stages, with coefficients at 0.0.
+       Width product and phase sum were not among the risks.
+     - medium
+     - The budget is taken from the fast grade's routed stage table less
+       34.2 ps. The record gives every missing stage its lever and expected
+       gain, and width product, phase sum and the center move join the
+       risks.
+     - the routed stage table at 739.8 ps (``make
+       upper-stage-timing-routed``) in ``runs/upper.rst``
+     - passes: every stage positive at SS (worst +18.1 ps, coefficients),
+       the six stages +20.0 to +27.5 ps

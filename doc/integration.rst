@@ -628,3 +628,108 @@ figures are estimates as in 1.0.
    * - Power at the workload, FF, four copies (estimate)
      - 347.3 mW
      - 362.3 mW
+
+Release 1.3, the upper grade
+============================
+
+The upper grade runs clk_core at 1351.68 MHz (739.8 ps) and clk_dfe at
+675.84 MHz (1479.6 ps), for 4055.04 Mpulse/s. Like the fast grade it is a new
+layout of the 1.1 function in the 1.0 outline, so nothing changes at the pins:
+
+- The abstract and the pin order are those of 1.0. Sign-off rebuilds the
+  grade's LEF and pin table and holds them equal to the committed
+  ``views/pec.lef`` and ``views/pec_pins.csv``, and its ``frozen`` check
+  holds ports, pins, pin order and outline to the 1.0 database. Cells and
+  wiring are new, and the grid below M9 is that of the fast grade.
+- The six timing models of the grade are committed under ``upper/views/``.
+  Their port arcs stay within 0.49 ps of the flat database at SS and FF (the
+  model check of ``make upper-checks``). ``make upper-views`` rebuilds the
+  GDS, netlist, SPEF and the grade's constraints under the 1.0 file names.
+- Latency is 33 and 34 core cycles, as in 1.1, which is 24.4 and 25.2 ns.
+
+The SoC supplies both clocks edge-aligned as before, at the grade's
+frequencies. The DFE, radio timer and converter array keep their budgets in
+picoseconds (650, 450 and 370 ps), and the test ports and the resets get half
+the new core cycle, 369.9 ps. Every functional budget counts from the
+domain's mean clock arrival at the port registers, and the reset ports' bound
+ends one period after that arrival (``constraints/pec_upper_func.sdc``). Shift
+keeps ``constraints/pec_shift.sdc``.
+
+In the sign-off run of 528911b (check ``clocks``) that mean arrival is
+212.2 ps for clk_core and 229.6 ps for clk_dfe at SS. In their own sign-off
+runs the 1.0 block has 220.2 and 230.1 ps, and the fast grade 235.0 and 245.3 ps. The
+SoC tree must therefore deliver clk_core to the grade's pins about 8 ps later
+at SS than to the 1.0 pins and about 23 ps later than to the fast grade's.
+clk_dfe arrives within 1 ps of its 1.0 timing. In the trunk report
+(``runs/upper/trunk_report.txt``) the input and output regions, which hold the
+stream, tx_on and edge word registers, arrive at 242.1 to 244.9 ps and 237.7
+to 239.2 ps at SS, and at 146.9 to 149.6 ps and 153.0 to 155.4 ps at FF. With
+the chain ends included, every port register lies within 12.2 ps of the mean
+at SS and 6.9 ps at FF.
+
+.. list-table:: Port arcs of the upper grade's timing models, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, worst over the ports
+     - SS
+     - FF
+   * - Stream setup / hold
+     - -26.9 / 104.8
+     - -42.2 / 83.0
+   * - tx_on setup / hold
+     - -29.4 / 110.6
+     - -36.0 / 85.0
+   * - Edge word clock-to-output, latest / earliest
+     - 403.0 / 348.6
+     - 229.0 / 197.9
+   * - s_axis_tready clock-to-output, latest / earliest
+     - 480.1 / 416.3
+     - 263.8 / 229.9
+
+These are the model side of the model check of ``make upper-checks``, timed as
+described for 1.0 above.
+
+The figures of the grade below are from its sign-off run with ``--record`` at
+commit 528911b (``runs/upper/signoff_excerpt.txt``) and from ``make
+upper-power-corners`` on the same database, with the activity and parasitics
+of that run. At TT it gives 76.8 mW, the figure of the run's ``power`` check.
+The SRAM powers are the specification's, scaled with the clock (4.4 and
+1.65 mW), so the power figures are estimates as in 1.0.
+
+.. list-table:: Upper grade against the fast grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 fast grade
+     - 1.3 upper grade
+   * - Worst setup at SS
+     - +13.7 ps
+     - +18.1 ps
+   * - Worst hold (func and shift, FF)
+     - +9.8 ps
+     - +9.7 ps
+   * - Static IR drop, worst rail
+     - 1.53%
+     - 1.59%
+   * - Cells placed
+     - 45,600
+     - 45,515
+   * - Power at the workload, SS, one copy (estimate)
+     - 59.8 mW
+     - 63.2 mW
+   * - Power at the workload, TT, one copy (estimate)
+     - 72.8 mW
+     - 76.8 mW
+   * - Power at the workload, FF, one copy (estimate)
+     - 90.6 mW
+     - 95.7 mW
+   * - Power at the workload, FF, four copies (estimate)
+     - 362.3 mW
+     - 382.7 mW
+
+Four copies of the upper grade draw 252.7 mW at SS, 307.2 mW at TT and
+382.7 mW at FF, of which the SRAMs take 156.2, 191.7 and 231.0 mW. The IR drop
+of 1.59% is the block's share, as in 1.0, and the SoC's drop down to the M9
+straps adds to it for each copy.

@@ -26,13 +26,15 @@ Ports
      - in
      - 1
      -
-     - Core clock, 813.8 ps (775.0 ps in the fast grade).
+     - Core clock, 813.8 ps (775.0 ps in the fast grade, 739.8 ps in the
+       upper grade).
    * - clk_dfe
      - in
      - 1
      -
-     - Stream clock, 1627.6 ps (1550.0 ps in the fast grade). Its rising
-       edges coincide with every second rising edge of clk_core.
+     - Stream clock, 1627.6 ps (1550.0 ps in the fast grade, 1479.6 ps in
+       the upper grade). Its rising edges coincide with every second rising
+       edge of clk_core.
    * - scan_clk
      - in
      - 1
@@ -355,11 +357,12 @@ The edge word of interval n is loaded at the clk_core edge
 Counted from the clk_dfe edge at which the DFE launches the beat (two core
 cycles before c0), the latency at the shipped setting of three iterations is
 33 core cycles for even and 34 for odd samples (28 and 29 at two iterations).
-That is 26.9 and 27.7 ns at 1228.8 MHz, and 25.6 and 26.4 ns in the fast grade
-at 1290.24 MHz. Words of consecutive intervals leave on consecutive core
-cycles, so the block sends 3686.4 Mpulse/s, or 3870.72 Mpulse/s in the fast
-grade. The edge word changes only at clk_core edges and
-holds for the whole cycle.
+That is 26.9 and 27.7 ns at 1228.8 MHz, 25.6 and 26.4 ns in the fast grade
+at 1290.24 MHz, and 24.4 and 25.2 ns in the upper grade at 1351.68 MHz. Words
+of consecutive intervals leave on consecutive core cycles, so the block sends
+3686.4 Mpulse/s, 3870.72 Mpulse/s in the fast grade and 4055.04 Mpulse/s in
+the upper grade. The edge word changes only at clk_core edges and holds for
+the whole cycle.
 
 
 Requests that meet

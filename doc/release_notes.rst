@@ -312,3 +312,101 @@ and ``make signoff-fast`` (1.2) in turn. Each builds its database and views,
 runs its sign-off and its own checks, and can be run alone once the
 databases that it starts from exist. ``make fast-gds`` alone builds the
 grade's database from the patched copy of the sources.
+
+
+======================
+pec release notes, 1.3
+======================
+
+Release 1.3 is the upper grade of 1.1: clk_core at 1351.68 MHz (739.8 ps),
+clk_dfe at 675.84 MHz (1479.6 ps), and 4055.04 Mpulse/s. Function, latency in
+core cycles, ports, pins, pin order, outline and abstract are those of 1.1, so
+the SoC can place any of the grades.
+
+It is a new implementation of the 1.1 sources, with its own synthesis,
+placement, clock tree and routing (``upper/``, ``runs/upper.rst``). Releases
+1.0, 1.1 and 1.2 stay as they are.
+
+What changed
+============
+
+- Synthesis maps the patched sources against 739.8 ps, with the 80 ps margin
+  of 1.0 and 40 ps more on the narrow filter's cone, as in the fast grade.
+- The go or no-go trial runs through the clock tree and the global routes
+  and times every stage with propagated clocks and the global routes'
+  parasitics (``make upper-stage-timing-grt``). The first attempt had every
+  stage positive (worst +9.1 ps, phase u x mu), against the go limit of
+  -14.8 ps, so the grade went on to routing. The placed table at ideal clocks
+  read -5.5 ps (amplitude) on the same attempt.
+- The power grid and the double spacing of the clock nets are those of the
+  fast grade. M9 is that of 1.0.
+- The reset ports' bound ends one period after the domain's mean clock
+  arrival, as in the fast grade. Its constraint file
+  (``constraints/pec_upper_func.sdc``) asks the timer for the corners loaded
+  in the current mode. The released 1.2 file is unchanged.
+- The grade's timing models are in ``upper/views/``. The LEF abstract and the
+  pin order are those of ``views/``.
+
+Figures
+=======
+
+From the sign-off run of ``signoff/pec_upper.toml`` recorded at commit
+528911b (6_final.def sha256 6f6f7a8488fe) and the project's own checks on the
+same database (``make upper-checks``, all passing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Throughput, latency
+     - 4055.2 Mpulse/s (at least 4055.04), 34 core cycles (at most 34)
+   * - Setup slack, func SS
+     - +18.1 ps (coefficients stage), narrow filter +29.1 ps
+   * - Hold slack, every mode and corner
+     - +9.7 ps (func and shift FF)
+   * - Static IR drop
+     - 1.59% (sign-off), 2.18% VDD and 1.72% VSS (own check)
+   * - Trunk taps, spread, insertion, skew
+     - 106.7 to 115.6 ps, 8.9 ps, 244.9 ps, 23.4 ps (SS)
+   * - Cells, cell area
+     - 43,725 synthesized, 45,515 placed, 7,096 um2
+   * - SLVT share
+     - 11.3% (10.7% in 1.2, limit 35%)
+   * - Utilization at the floorplan
+     - 0.564 against the bound of 0.57 (0.561 in 1.2)
+   * - Hold buffers from the flow's repair
+     - 530 (536 in 1.2)
+   * - Power at the workload, TT
+     - 76.8 mW, of which 47.9 mW in the SRAMs
+   * - Coverage, mutants
+     - 100% lines and branches, 29 of 30 and 20 of 20
+
+The narrow filter's figure is its row of the routed stage table (``make
+upper-stage-timing-routed``). The six stages that missed the budget in the
+design review lie between +20.0 and +27.5 ps there.
+
+What is open
+============
+
+- Only one attempt was made at the trial, because it was a go, so the
+  grade's margin is what one implementation gave.
+- The utilization at the floorplan leaves 0.006 below its bound, which is
+  little room for a later change that adds cells.
+- The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
+  slot codes and latency to be agreed with the converter array and the DPD
+  alignment are open as in 1.0.
+
+Release run
+===========
+
+No release run of 1.3 has been made yet, so no commit is named as v1.3. The
+figures above come from the sign-off run with ``--record`` at 528911b.
+
+Rebuilding the releases
+=======================
+
+``make signoff`` now runs ``make signoff-upper`` (1.3) after the three earlier
+releases. ``make upper-gds`` alone builds the grade's database from the
+patched copy of the sources, and ``make upper-views`` its views.

@@ -14,7 +14,8 @@ clk_core at 813.8 ps, clk_dfe at 1627.6 ps and scan_clk at 10 ns. The planned
 size is about 43,400 cells. At that size a flat run fits the machine, flat
 timing needs no abstracts, and the regional clock plan is easier to balance
 in one database. The fast grade of release 1.2 runs the same sources at
-775.0 ps (see `Fast grade`_).
+775.0 ps (see `Fast grade`_), and the upper grade of release 1.3 at 739.8 ps
+(see `Upper grade`_).
 
 The ports, the formats of every word at them and the behaviour that a
 testbench checks are given in *pec interface*. This document gives the
@@ -972,3 +973,73 @@ the same arrival that their input delay counts from. The 1.0 bound ended one
 period after the clock's source and so charged the tree's latency to the port
 path twice, which the faster clock no longer leaves room for.
 
+Upper grade
+===========
+
+Release 1.3 is the next step of the clock generator above the fast grade, for
+carriers up to about 4.06 GHz. Like 1.2 it is a new implementation of the 1.1
+sources in the 1.0 outline, with the 1.0 pins and abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fast grade (1.2)
+     - Upper grade (1.3)
+   * - clk_core
+     - 1290.24 MHz (775.0 ps)
+     - 1351.68 MHz (739.8 ps), 11 x 122.88 MHz
+   * - clk_dfe
+     - 645.12 MHz (1550.0 ps)
+     - 675.84 MHz (1479.6 ps)
+   * - Setup uncertainty, clk_core and clk_dfe
+     - 23.25 ps and 46.5 ps
+     - 22.2 ps and 44.4 ps
+   * - Throughput, at least
+     - 3870.72 Mpulse/s
+     - 4055.04 Mpulse/s
+   * - Latency, even and odd sample
+     - 33 and 34 core cycles, 25.6 and 26.4 ns
+     - 33 and 34 core cycles, 24.4 and 25.2 ns
+   * - Functional port budget (test ports, resets)
+     - 387.5 ps
+     - 369.9 ps
+   * - SRAM power, 256x32 and 64x28
+     - 4.2 and 1.575 mW
+     - 4.4 and 1.65 mW
+
+The latency limit stays 34 core cycles, at most 34 x 739.8 ps = 25.2 ns. It
+leaves no room for another stage, so the speed has to come from mapping,
+placement, the clock tree and repair. The DFE, radio timer and converter array
+keep their budgets in picoseconds (650, 450 and 370 ps). Function, pipeline,
+memories, scan and the clock structure are those of 1.1.
+
+The grade's limits are in ``signoff/pec_upper.limits.toml``. It is built in
+the flow variant ``upper`` and signed off with ``signoff/pec_upper.toml``,
+which holds outline, pins and abstract to 1.0 as the fast grade's
+configuration does.
+
+Against the fast grade the period falls by 35.2 ps and the setup uncertainty
+by 1.05 ps, so every stage loses 34.2 ps. We take the budget from the fast
+grade's routed stage table less 34.2 ps, because placement did not predict the
+routed slack stage by stage in 1.2. Six stages miss by that count, about 64 ps
+in all (*pec design review*, section Release 1.3 review).
+
+The implementation is the fast grade's at the new period:
+
+* Synthesis maps against 739.8 ps with the 80 ps margin of 1.0, and the
+  narrow filter's cone gets 40 ps more.
+* The power grid below M9 and the double spacing of the clock nets are those
+  of the fast grade. M9 is that of 1.0.
+* The trial that decides go or no-go runs through the clock tree and the
+  global routes. Every stage is timed at SS with propagated clocks and the
+  global routes' parasitics, and the grade goes on to detailed routing when
+  each is within 2% of the period (-14.8 ps). The placed stage table at ideal
+  clocks is kept beside it.
+
+The reset ports' bound ends one period after the domain's mean clock arrival,
+as in the fast grade. The grade's constraint file asks the timer for the
+corners loaded in the current mode and keeps the earliest mean arrival among
+them, which gives the tighter bound. The released fast grade file still reads
+those corners from the message that ``mean_clock_arrival`` gives when more
+than one corner is loaded.

@@ -14,13 +14,26 @@ The abstract, the six timing models and the pin order are also committed under
 ``views/``, so that an integrator can take them without running the flow. The
 constraints are those of ``constraints/``.
 
-Releases 1.1 and 1.2 keep the 1.0 abstract and pin order, and sign-off holds
-the LEF and pin table built from their databases equal to the files in
+Releases 1.1, 1.2 and 1.3 keep the 1.0 abstract and pin order, and sign-off
+holds the LEF and pin table built from their databases equal to the files in
 ``views/``. Only their timing models differ. They are committed under
-``eco/views/`` (``make eco-views``) and ``fast/views/`` (``make fast-views``).
-The fast grade's views carry its own constraints under the 1.0 file names
-(``pec_func.sdc`` is a copy of ``constraints/pec_fast_func.sdc``), so its
-Liberty models are timed at 775.0 ps.
+``eco/views/`` (``make eco-views``), ``fast/views/`` (``make fast-views``) and
+``upper/views/`` (``make upper-views``). The fast grade's views carry its own
+constraints under the 1.0 file names (``pec_func.sdc`` is a copy of
+``constraints/pec_fast_func.sdc``), so its Liberty models are timed at
+775.0 ps.
+
+The upper grade's views are made in the same way from its routed database,
+into ``build/upper/views/``, with ``constraints/pec_upper_func.sdc`` as
+``pec_func.sdc``, so its Liberty models are timed at 739.8 ps. ``make
+upper-views-commit`` first compares the built LEF and pin table with
+``views/``, then runs ``check-views`` and ``check-models`` on the grade's
+views, and copies the six models (``pec_func_SS.lib`` to ``pec_shift_FF.lib``)
+into ``upper/views/`` only when all of them pass. A ``[[rebuilt]]`` entry in
+``signoff/pec_upper.toml`` holds each of the two 1.0 files and the six models
+to the one just built. In the sign-off run of 528911b all eight agreed
+(``rebuilt``, 8 of 8), and the model check of ``make upper-checks`` on the
+same database found the models within 0.49 ps of the flat block.
 
 
 Views
