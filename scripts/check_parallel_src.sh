@@ -1,13 +1,6 @@
 #!/bin/bash
-# PARALLEL MAKE AND THE PATCHED COPY
-#
-# Builds the 1.1 patched copy of the sources (make eco-src) with the two grades' design descriptions, which both
-# need the copy, three ways, each into a fresh folder of its own under WORK: by a serial make of the two
-# descriptions, by two make invocations started side by side (one for each description), and by one make -j of
-# the two. Each parallel copy must equal the serial one, file for file, once the folder's own path is taken out of
-# the design descriptions, and no unfinished copy may be left beside it. Each make must succeed.
-#
-# With --fault, one file of a parallel copy is changed before the comparison, and the check must then fail.
+# Each way of building the copy writes into a fresh folder of its own, and the copies' design descriptions
+# differ only in that folder's path, which the listing takes out. --fault changes a file of one parallel copy.
 set -euo pipefail
 
 work=build/parallel_src

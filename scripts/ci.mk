@@ -3,7 +3,7 @@
 CI_DIR := build/ci
 CI_THREADS ?= 8
 CI_STEPS := ci-function ci-eco-function ci-survivors ci-parallel-src ci-place ci-checks ci-faults ci-equivalence ci-early \
-  ci-floorplan fast-ci upper-ci
+  ci-floorplan grades-ci
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
 
@@ -67,6 +67,15 @@ ci-survivors: eco-src
 # The patched copy made by makes side by side equals a serial make's, and the check fails on a changed copy.
 ci-parallel-src:
 	$(MAKE) --no-print-directory check-parallel-src check-parallel-src-fault
+
+# SPEED GRADES
+# The two grades' steps run side by side, each flow on 6 threads and each sign-off run on 4, so that together
+# they stay within the machine's 15 cores. Both need the patched copy, which makes side by side build safely.
+# The output of each grade is kept together.
+GRADES_CI_THREADS := 6
+grades-ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addsuffix -ci,$(GRADES)) \
+	  $(addsuffix .threads=$(GRADES_CI_THREADS),$(GRADES)) SYNTH_THREADS=$(GRADES_CI_THREADS) CI_THREADS=4
 
 # PLACEMENT
 

@@ -129,9 +129,10 @@ $(1)-stage-timing-routed: $(call grade_sdc_dir,$(1))/pec_func.sdc
 
 # CONTINUOUS INTEGRATION
 # The grade's function checks at its period, its flow through placement with the placed-database checks, the
-# equivalence of its placed netlist with the patched RTL, and early sign-off on its placed DEF.
+# equivalence of its placed netlist with the patched RTL, and early sign-off on its placed DEF. The steps run
+# in order even under make -j, because the equivalence reads the netlist that the placed checks write.
 $(1)-ci: $(1)-ci-function
-	$$(call grade_make,$(1)) CI_CONFIG=signoff/pec_$(1).toml CI_EARLY_OUT=$(call grade_dir,$(1))/signoff_early_ci \
+	$$(call grade_make,$(1)) -j 1 CI_CONFIG=signoff/pec_$(1).toml CI_EARLY_OUT=$(call grade_dir,$(1))/signoff_early_ci \
 	  ci-place ci-checks ci-equivalence ci-early
 
 $(1)-ci-function: $(call grade_design,$(1))

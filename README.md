@@ -8,6 +8,7 @@ edges and corrects each one with its converter's INL table. The block is one fla
 SRAMs, a regionally gated clock trunk and 16 scan chains, signed off at SS 0.63 V 100 C in the modes func
 and shift. Release 1.1 also suppresses a pulse whose corrected edges lie less than 16 fine codes apart.
 Release 1.2 is the fast grade of 1.1: clk_core at 1290.24 MHz and 3870.72 Mpulse/s in the same outline.
+Release 1.3 is the upper grade: clk_core at 1351.68 MHz and 4055.04 Mpulse/s, again in the same outline.
 
 ![routed layout](runs/pec_routed.png)
 
@@ -15,21 +16,26 @@ The picture shows the routed 1.0 database (9a59d71a9cfe, `make records`). The 1.
 1,448 patch cells are in [runs/pec_eco1_routed.png](runs/pec_eco1_routed.png) and
 [runs/pec_eco1_marked.png](runs/pec_eco1_marked.png) (8d4973617370), and the fast grade's routed database and
 clock trunk in [runs/fast/pec_fast_routed.png](runs/fast/pec_fast_routed.png) and
-[runs/fast/pec_fast_clock_trunk.png](runs/fast/pec_fast_clock_trunk.png) (365d7d76a25e).
+[runs/fast/pec_fast_clock_trunk.png](runs/fast/pec_fast_clock_trunk.png) (365d7d76a25e), and the upper grade's
+in [runs/upper/pec_upper_routed.png](runs/upper/pec_upper_routed.png) and
+[runs/upper/pec_upper_clock_trunk.png](runs/upper/pec_upper_clock_trunk.png) (6f6f7a8488fe).
 
 ## Status
 
-Three releases are built from this repository. Release 1.0 is the signed-off block, and `make` rebuilds its
+Four releases are built from this repository. Release 1.0 is the signed-off block, and `make` rebuilds its
 routed database bit for bit (6_final.def sha256 9a59d71a9cfe, first built at commit 491841d). Release 1.1
 suppresses narrow and crossed pulses and is made as a functional ECO on that database (`eco/`,
 [eco/README.rst](eco/README.rst)); `make eco` rebuilds it (6_final.def sha256 8d4973617370 at commit
 c307a34). Release 1.2 is a new implementation of the 1.1 sources at 1290.24 MHz in the 1.0 outline with the
 1.0 pins and abstract (`fast/`, [runs/fast.rst](runs/fast.rst)); `make fast-gds` builds it (6_final.def
-sha256 365d7d76a25e at commit 42c7f23). The 1.0 figures below are from 491841d, the 1.1 figures from c307a34
-and the 1.2 figures from 42c7f23, each with its recorded sign-off run
-([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
+sha256 365d7d76a25e at commit 42c7f23). Release 1.3 is a new implementation of the same sources at
+1351.68 MHz, again in the 1.0 outline with the 1.0 pins and abstract (`upper/`, [runs/upper.rst](runs/upper.rst));
+`make upper-gds` builds it (6_final.def sha256 6f6f7a8488fe at commit 528911b). The 1.0 figures below are
+from 491841d, the 1.1 figures from c307a34, the 1.2 figures from 42c7f23 and the 1.3 figures from 528911b,
+each with its recorded sign-off run ([runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
 [runs/eco1_signoff_excerpt.txt](runs/eco1_signoff_excerpt.txt),
-[runs/fast/signoff_excerpt.txt](runs/fast/signoff_excerpt.txt), `runs/signoff.csv`).
+[runs/fast/signoff_excerpt.txt](runs/fast/signoff_excerpt.txt),
+[runs/upper/signoff_excerpt.txt](runs/upper/signoff_excerpt.txt), `runs/signoff.csv`).
 
 - **1.0 signed off.** `signoff run signoff/pec.toml` gives SIGNOFF PASS (29 checks, both modes, SS, TT and
   FF), again when rerun with `--record` before the 1.1 release (same figures), and every own check that
@@ -51,9 +57,18 @@ and the 1.2 figures from 42c7f23, each with its recorded sign-off run
   shift, IR, layers, Vt mix, floorplan, trunk report, abstract, views, models, and the routed netlist
   proved equal to the patched RTL). The trial mapped and placed the sources at 775.0 ps first, and every
   stage was positive at ideal clocks on the first attempt (worst +11.3 ps, the narrow filter +95.4 ps).
+- **1.3 signed off.** `signoff run signoff/pec_upper.toml --record` gives SIGNOFF PASS (30 checks, both
+  modes, SS, TT and FF) at 739.8 ps: setup +18.1 ps, hold +9.7 ps, IR 1.59%, 4055.2 Mpulse/s. The grade
+  is held to the 1.0 outline, pins and abstract as 1.2 is, and every own check of `make upper-checks`
+  passes on the same database. The trial went through the clock tree and global routing before any
+  detailed routing, and every stage was positive there at the first attempt (worst +9.1 ps, against the go
+  limit of -14.8 ps); the placed table at ideal clocks read -5.5 ps in the amplitude stage.
+- **Parallel make.** Two makes that both need the 1.1 patched copy can now run side by side:
+  `make check-parallel-src` (in CI) shows that two invocations and a `make -j 2` give the serial make's
+  copy ([runs/parallel_src.txt](runs/parallel_src.txt)).
 - **Latency at the shipped setting.** At ITERATIONS = 3 the edge word leaves 33 (even sample) and 34 (odd
   sample) core cycles after launch, within the specification's 34, in every release (25.6 and 26.4 ns in
-  the fast grade). Two stages were
+  the fast grade, 24.4 and 25.2 ns in the upper grade). Two stages were
   removed after RTL freeze for this (commit 6d7c55e, [runs/latency_pass.rst](runs/latency_pass.rst)).
 - **Size.** The plan's first estimate was 50,000 cells. The 1.0 netlist has 43,361 cells at the setting
   nearest it (`make synth` at 3a06047, [runs/synthesis_size.rst](runs/synthesis_size.rst)), so the planned
@@ -81,19 +96,24 @@ and the 1.2 figures from 42c7f23, each with its recorded sign-off run
   synthesized one register by register. The 1.1 routed netlist is proved equal to the resynthesized
   patched netlist register by register (`make eco-equivalence`), and that netlist equal to the patched RTL
   ([runs/equivalence_proofs.rst](runs/equivalence_proofs.rst)). The fast grade's routed netlist is proved
-  equal to the patched RTL (`make fast-equivalence`, 439 points in 61 s), and its placed netlist in every
-  CI run. Sign-off's `equiv` check is a full proof; its `rtl` check is not: 1,243 (1.0), 1,249 (1.1) and
+  equal to the patched RTL (`make fast-equivalence`, 439 points in 61 s), and so is the upper grade's
+  (`make upper-equivalence`, 439 points in 65 s); the placed netlists of both are proved in every CI run. Sign-off's `equiv` check is a full proof; its `rtl` check is not: 1,243 (1.0), 1,249 (1.1) and
   1,242 (1.2) of 25,147 compare points rest on random cycles, in the Horner stages, phase step outputs,
   width map products, edge word and Farrow coefficients.
 - **Thin margins.** The worst setup slack (+8.4 ps in 1.0, +7.6 ps in 1.1) is the reset port's maximum
   delay into its synchronizer; the worst hold is +9.7 ps in both. Through the 1.1 patch the setup slack is
   +20.7 ps at SS. In the fast grade the reset bound counts from the mean clock arrival, as its port budget
-  does, and the worst setup is +13.7 ps in lane 2's amplitude stage, the worst hold +9.8 ps. Only one
-  placement of the grade was made, because the first was a go.
+  does, and the worst setup is +13.7 ps in lane 2's amplitude stage, the worst hold +9.8 ps. In the upper
+  grade the worst setup is +18.1 ps (unpack history to the amplitude C1 coefficient), the worst hold
+  +9.7 ps. Only one implementation of each grade was made, because the first was a go. The upper grade's
+  stage budget and levers were written down after its first attempt, not before ([runs/upper.rst](runs/upper.rst)).
+  The 1.2 constraint file finds the loaded corners in the text of a helper's message, which a changed
+  message would break; the 1.3 file asks the timer instead.
 - **Estimates.** Timing, power and IR figures that involve the SRAMs rest on their typical-only Liberty
   with a 10% derate and the specification's SRAM powers. The SRAMs have no layout in the GDS (the kit
   ships none), so DRC and LVS treat them as their LEF pins. Power at SS and FF is our own estimate
-  (`make power-corners`, `make fast-power-corners`); sign-off judges power at TT.
+  (`make power-corners`, `make fast-power-corners`, `make upper-power-corners`); sign-off judges power at
+  TT.
 - **To be agreed.** Slot codes and the 34-cycle latency with the converter array and the DPD alignment.
 
 ## Releases
@@ -133,39 +153,39 @@ passed in full ([runs/release12_excerpt.txt](runs/release12_excerpt.txt)).
 
 ## Targets and results
 
-1.0 figures are from commit 491841d, 1.1 figures from commit c307a34 and 1.2 figures from commit 42c7f23:
-the sign-off run recorded for each database and the project's own checks run on it (`make signoff`,
-`make eco-checks`, `make fast-checks`).
+1.0 figures are from commit 491841d, 1.1 figures from commit c307a34, 1.2 figures from commit 42c7f23 and
+1.3 figures from commit 528911b: the sign-off run recorded for each database and the project's own checks
+run on it (`make signoff`, `make eco-checks`, `make fast-checks`, `make upper-checks`).
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | Source |
-|---|---|---|---|---|---|
-| Throughput | at least 3686.4 Mpulse/s (1.2: 3870.72) | 3686.4 | 3686.4 | 3871 at 775.0 ps | bench `+test=workload` (sign-off `bench`, `goals`) |
-| Latency, west port to east port | at most 34 core cycles at the shipped setting | 34 (33 even, 34 odd) | 34 (33 even, 34 odd) | 34 (33 even, 34 odd), 26.4 ns | sign-off `goals`, `make check-latency`, `make eco-checks` |
-| Latency, every accepted setting | at most 34 | 24, 29, 34 at ITERATIONS = 1, 2, 3 | 24, 29, 34 | 24, 29, 34 | `make check-latency`, `make eco-checks` |
-| Size | about 43,400 cells (first estimate 50,000) | 43,361 synthesized, 45,216 placed | 44,611 synthesized, 46,664 placed | 43,655 synthesized, 45,600 placed | sign-off `size`, `placement` |
-| clk_core at SS, setup (1228.8 MHz; 1.2: 1290.24 MHz) | slack not negative | +8.4 ps (reset maximum delay), +26.1 ps between registers | +7.6 ps (reset maximum delay), +20.7 ps through the patch | +13.7 ps (lane 2 amplitude), reset bound +168 ps, narrow filter +38.6 ps | sign-off `slack`, [runs/timing_func_SS_setup.txt](runs/timing_func_SS_setup.txt), [runs/eco1.rst](runs/eco1.rst), [runs/fast/timing_func_SS_setup.txt](runs/fast/timing_func_SS_setup.txt) |
-| Hold, every mode and corner | slack not negative | +9.7 ps (func and shift FF) | +9.7 ps | +9.8 ps (func and shift FF) | sign-off `slack`, [runs/timing_shift_FF_hold.txt](runs/timing_shift_FF_hold.txt) |
-| Placed clk_core slack at SS | within 5% of the period (-41 ps; 1.2: -38.8 ps) | -8.0 ps with ideal clocks, met after the tree | (placement of 1.0 kept) | +11.3 ps with ideal clocks at the first attempt, every stage; narrow filter +95.4 ps | `make stage-timing`, [runs/latency_pass.rst](runs/latency_pass.rst) |
-| Trunk delay to each gate | at most 130 ps | 107.1 to 116.3 ps (SS) | 107.1 to 116.3 ps | 106.7 to 115.8 ps (SS) | [runs/trunk_report.txt](runs/trunk_report.txt), `make eco-checks` |
-| Tap spread | at most 20 ps | 9.2 ps (SS) | 9.2 ps | 9.2 ps (SS) | trunk report |
-| Insertion to any flop or SRAM | at most 350 ps | 250.3 ps (SS) | 250.3 ps; output region +1.1 ps against 1.0 | 266.0 ps (SS) | trunk report, trunk comparison (open) |
-| clk_core skew across regions | at most 80 ps | 15.1 ps (SS) | 15.1 ps | 19.2 ps (SS) | trunk report |
-| clk_dfe against clk_core at unpack | within 40 ps | -0.7 ps (SS), +5.1 ps (FF) | -0.7 ps (SS), +5.1 ps (FF) | +1.6 ps (SS), +7.2 ps (FF) | trunk report |
-| Port registers from the mean arrival | within 30 ps | 6.8 ps (SS) | 6.8 ps (SS) | 5.3 ps (SS), 6.5 ps (FF) | trunk report, sign-off `clocks` |
-| Regional gate enables (known risk) | setup met | at least 379.8 ps of slack at SS | at least 379.8 ps | at least 233.9 ps of slack at SS | trunk report |
-| Flops behind regional gates | at least 85% | 94.9% (7,815 of 8,239) | 94.9% | 94.9% | trunk report |
-| Starting utilization, aspect | 56%, 1.4:1, outline fixed at freeze | 55.7% at floorplan, 57.8% routed; 1.400; die 16,062 um2 | 58.9% routed, same outline | 58.1% routed, 1.0 outline (frozen) | floorplan check, sign-off `goals`, `frozen` |
-| SLVT share | at most 35% of cells | 8.6% | 10.5% | 10.7% | `scripts/check_vt_mix.py` |
-| Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 | sign-off `routing`, `scripts/check_routed.py` |
-| Static IR drop per rail | at most 3% | 2.77% VDD, 2.67% VSS (sign-off); own check 2.76% VDD, 2.55% VSS | 2.77% (sign-off); own check 2.97% VDD, 2.72% VSS | 1.53% (sign-off); own check 2.07% VDD, 1.90% VSS | sign-off `ir`, `make check-postroute`, `make eco-checks` |
-| Scan | 16 chains through every flop | 16 chains, 8,239 flops, shift simulation clean | the same | 16 chains, 8,239 flops, shift simulation clean | `make check-postroute`, `make eco-checks` |
-| Outputs after reset | no unknown bit, word held through reset | none, held from the first reset edge | the same | the same | `make check-reset-x`, `make eco-checks` |
-| Regional gates | follow enable and scan_en | every cycle of every phase | the same | the same | `make check-clock-gates`, `make eco-checks` |
-| DRC, LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Timing models | stand for the block's ports | within 0.49 ps at SS and FF | within 0.49 ps | within 0.52 ps | `make check-models`, `make eco-views-commit` |
-| Power at the workload (estimate) | (recorded) | 57.0, 69.5, 86.5 mW at SS, TT, FF | 57.3, 69.8, 86.8 mW | 59.8, 72.8, 90.6 mW | sign-off `power` (TT), `make power-corners` |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | Source |
+|---|---|---|---|---|---|---|
+| Throughput | at least 3686.4 Mpulse/s (1.2: 3870.72, 1.3: 4055.04) | 3686.4 | 3686.4 | 3871 at 775.0 ps | 4055 at 739.8 ps | bench `+test=workload` (sign-off `bench`, `goals`) |
+| Latency, west port to east port | at most 34 core cycles at the shipped setting | 34 (33 even, 34 odd) | 34 (33 even, 34 odd) | 34 (33 even, 34 odd), 26.4 ns | 34 (33 even, 34 odd), 25.2 ns | sign-off `goals`, `make check-latency`, `make eco-checks` |
+| Latency, every accepted setting | at most 34 | 24, 29, 34 at ITERATIONS = 1, 2, 3 | 24, 29, 34 | 24, 29, 34 | 24, 29, 34 | `make check-latency`, `make eco-checks` |
+| Size | about 43,400 cells (first estimate 50,000) | 43,361 synthesized, 45,216 placed | 44,611 synthesized, 46,664 placed | 43,655 synthesized, 45,600 placed | 43,725 synthesized, 45,515 placed | sign-off `size`, `placement` |
+| clk_core at SS, setup (1228.8 MHz; 1.2: 1290.24 MHz; 1.3: 1351.68 MHz) | slack not negative | +8.4 ps (reset maximum delay), +26.1 ps between registers | +7.6 ps (reset maximum delay), +20.7 ps through the patch | +13.7 ps (lane 2 amplitude), reset bound +168 ps, narrow filter +38.6 ps | +18.1 ps (coefficients), narrow filter +29.1 ps | sign-off `slack`, [runs/timing_func_SS_setup.txt](runs/timing_func_SS_setup.txt), [runs/eco1.rst](runs/eco1.rst), [runs/fast/timing_func_SS_setup.txt](runs/fast/timing_func_SS_setup.txt) |
+| Hold, every mode and corner | slack not negative | +9.7 ps (func and shift FF) | +9.7 ps | +9.8 ps (func and shift FF) | +9.7 ps (func and shift FF) | sign-off `slack`, [runs/timing_shift_FF_hold.txt](runs/timing_shift_FF_hold.txt) |
+| Placed clk_core slack at SS | within 5% of the period (-41 ps; 1.2: -38.8 ps); 1.3: every stage within 2% (-14.8 ps) after global routing | -8.0 ps with ideal clocks, met after the tree | (placement of 1.0 kept) | +11.3 ps with ideal clocks at the first attempt, every stage; narrow filter +95.4 ps | -5.5 ps at ideal clocks (amplitude); after the tree and global routing +9.1 ps, every stage (go limit -14.8 ps) | `make stage-timing`, [runs/latency_pass.rst](runs/latency_pass.rst) |
+| Trunk delay to each gate | at most 130 ps | 107.1 to 116.3 ps (SS) | 107.1 to 116.3 ps | 106.7 to 115.8 ps (SS) | 106.7 to 115.6 ps (SS) | [runs/trunk_report.txt](runs/trunk_report.txt), `make eco-checks` |
+| Tap spread | at most 20 ps | 9.2 ps (SS) | 9.2 ps | 9.2 ps (SS) | 8.9 ps (SS) | trunk report |
+| Insertion to any flop or SRAM | at most 350 ps | 250.3 ps (SS) | 250.3 ps; output region +1.1 ps against 1.0 | 266.0 ps (SS) | 244.9 ps (SS) | trunk report, trunk comparison (open) |
+| clk_core skew across regions | at most 80 ps | 15.1 ps (SS) | 15.1 ps | 19.2 ps (SS) | 23.4 ps (SS) | trunk report |
+| clk_dfe against clk_core at unpack | within 40 ps | -0.7 ps (SS), +5.1 ps (FF) | -0.7 ps (SS), +5.1 ps (FF) | +1.6 ps (SS), +7.2 ps (FF) | +2.2 ps (SS), +9.0 ps (FF) | trunk report |
+| Port registers from the mean arrival | within 30 ps | 6.8 ps (SS) | 6.8 ps (SS) | 5.3 ps (SS), 6.5 ps (FF) | 12.2 ps (SS), 6.9 ps (FF) | trunk report, sign-off `clocks` |
+| Regional gate enables (known risk) | setup met | at least 379.8 ps of slack at SS | at least 379.8 ps | at least 233.9 ps of slack at SS | at least 205.1 ps of slack at SS | trunk report |
+| Flops behind regional gates | at least 85% | 94.9% (7,815 of 8,239) | 94.9% | 94.9% | 94.9% | trunk report |
+| Starting utilization, aspect | 56%, 1.4:1, outline fixed at freeze | 55.7% at floorplan, 57.8% routed; 1.400; die 16,062 um2 | 58.9% routed, same outline | 58.1% routed, 1.0 outline (frozen) | 56.4% at floorplan, 58.5% placed, 1.0 outline (frozen) | floorplan check, sign-off `goals`, `frozen` |
+| SLVT share | at most 35% of cells | 8.6% | 10.5% | 10.7% | 11.3% | `scripts/check_vt_mix.py` |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 | none above M7 | sign-off `routing`, `scripts/check_routed.py` |
+| Static IR drop per rail | at most 3% | 2.77% VDD, 2.67% VSS (sign-off); own check 2.76% VDD, 2.55% VSS | 2.77% (sign-off); own check 2.97% VDD, 2.72% VSS | 1.53% (sign-off); own check 2.07% VDD, 1.90% VSS | 1.59% (sign-off); own check 2.18% VDD, 1.72% VSS | sign-off `ir`, `make check-postroute`, `make eco-checks` |
+| Scan | 16 chains through every flop | 16 chains, 8,239 flops, shift simulation clean | the same | 16 chains, 8,239 flops, shift simulation clean | 16 chains, 8,239 flops, shift simulation clean | `make check-postroute`, `make eco-checks` |
+| Outputs after reset | no unknown bit, word held through reset | none, held from the first reset edge | the same | the same | the same | `make check-reset-x`, `make eco-checks` |
+| Regional gates | follow enable and scan_en | every cycle of every phase | the same | the same | the same | `make check-clock-gates`, `make eco-checks` |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Timing models | stand for the block's ports | within 0.49 ps at SS and FF | within 0.49 ps | within 0.52 ps | within 0.49 ps | `make check-models`, `make eco-views-commit` |
+| Power at the workload (estimate) | (recorded) | 57.0, 69.5, 86.5 mW at SS, TT, FF | 57.3, 69.8, 86.8 mW | 59.8, 72.8, 90.6 mW | 63.2, 76.8, 95.7 mW | sign-off `power` (TT), `make power-corners` |
 
 ## Building and testing
 
@@ -187,10 +207,11 @@ placed netlist with the RTL, `signoff run --early` on the placed DEF and the flo
 
 It also runs the function checks of the 1.1 patched copy (lock, design, bench, coverage, mutants) and
 requires the narrow-pulse vectors to fail on the 1.0 RTL and pass on the patched RTL. It runs the extra
-bench and the survivor proofs, each with its fault target (`ci-survivors`). For the fast grade it runs
-sign-off's lock, design and bench checks at 775.0 ps, synthesis and the flow through placement, the
-placed-database checks, the equivalence of the placed netlist with the patched RTL and `signoff run
---early` on the placed DEF (`ci-fast`).
+bench and the survivor proofs, each with its fault target (`ci-survivors`), and the parallel-make check of
+the patched copy with its fault target (`ci-parallel-src`). For each speed grade it runs sign-off's lock,
+design and bench checks at the grade's period (775.0 ps, 739.8 ps), synthesis and the flow through
+placement, the placed-database checks, the equivalence of the placed netlist with the patched RTL and
+`signoff run --early` on the placed DEF (`fast-ci`, `upper-ci`).
 
 A whole `make ci` took 631 s (10 min 31 s) on this 15-core machine (eight threads) in a fresh clone with an
 empty HOME at commit 945a7a3: 151 s in the 1.1 function checks, 20 s for the survivors and 200 s for the fast
@@ -200,8 +221,8 @@ grade.
 |---|---|
 | `make synth` | synthesis into `build/synth/pec.v` |
 | `make floorplan place cts route finish gds` | the layout stages, each saved as a database |
-| `make signoff` | `signoff-base`, `signoff-eco` and `signoff-fast` in turn (`SIGNOFF_ARGS=--record` or `--release`) |
-| `make signoff-base signoff-eco signoff-fast` | one release each: its database, views, sign-off and own checks |
+| `make signoff` | `signoff-base`, `signoff-eco`, `signoff-fast` and `signoff-upper` in turn (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make signoff-base signoff-eco signoff-fast signoff-upper` | one release each: its database, views, sign-off and own checks |
 | `make views check-views` | hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC, GDS, pin order) |
 | `make check-models` | the timing models against the flat block's port timing at SS and FF |
 | `make views-commit` | views and both checks, then the LEF, the models and the pin order copied into `views/` |
@@ -219,10 +240,13 @@ grade.
 | `make eco-views eco-views-commit` | the 1.1 views, and its timing models copied into `eco/views/` |
 | `make eco-checks` | the project's own checks on the ECO database and patched sources |
 | `make eco-vectors-check eco-workload-check` | narrow vectors failing on 1.0 and passing on 1.1; workload figures equal |
-| `make fast-synth fast-place fast-gds` | the fast grade's synthesis and layout stages, in the flow variant `fast` |
-| `make fast-stage-timing fast-stage-timing-routed` | the grade's stage table at placement (ideal clocks) and after routing, with the narrow filter's row |
+| `make fast-synth fast-place fast-gds`, `make upper-...` | a speed grade's synthesis and layout stages, in the flow variant `fast` or `upper` (every `fast-` target below has its `upper-` twin, from `scripts/grade.mk`) |
+| `make fast-global-route` | the grade's layout through the global routes only, for a trial's reading |
+| `make fast-stage-timing fast-stage-timing-grt fast-stage-timing-routed` | the grade's stage table at placement (ideal clocks), after global routing (propagated clocks) and after routing, with the narrow filter's row |
 | `make fast-views fast-views-commit fast-checks` | the grade's views, its timing models copied into `fast/views/`, and its own checks |
 | `make fast-records fast-power-corners` | the grade's pictures, worst paths and trunk report in `runs/fast/`, and its power at SS, TT and FF |
+| `make fast-ci` | the grade's part of `make ci` |
+| `make check-parallel-src` | the patched copy built by makes side by side against a serial make's (and its `-fault` target) |
 | `make check-survivor-tests check-survivor-proofs` | the extra bench and the proofs for the seed 2 and 3 mutant survivors (and their `-fault` targets) |
 | `make check-narrow-proof check-narrow-lane-proof` | proofs of the lanes' narrow decision against the rule on the clamped codes: the decision's lines alone, and each whole patched lane with its codes |
 
@@ -234,12 +258,13 @@ grade.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, its self-test, the vector generator and the accuracy study |
 | `tests/` | vectors from the model (`tests/cases/`), the own benches, the extra bench and proofs, and cell models of the project's checks |
-| `constraints/` | one SDC per mode, and the fast grade's functional SDC |
+| `constraints/` | one SDC per mode, and the functional SDC of each speed grade |
 | `flow/` | flow settings and layout scripts: floorplan, macros, pins, power grid, scan, clock trunk, repair |
 | `scripts/` | the project's own checks and make includes |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and 1.3, the specification's limits and the pending list |
 | `eco/` | the 1.1 ECO: patches, layout scripts, make includes and the 1.1 timing models |
-| `fast/` | the 1.2 fast grade: flow settings, power grid, clock spacing, make include and timing models |
+| `fast/` | the 1.2 fast grade: flow settings, power grid, clock spacing, parameters and timing models |
+| `upper/` | the 1.3 upper grade: flow settings, parameters and timing models (grid and clock spacing are the fast grade's) |
 | `doc/` | specification, interface, design review, integration notes, hand-off views |
 | `runs/` | the run table and the record of each run that decided something |
 | `views/` | the committed abstract, timing models and pin order, generated by `make views-commit` |
