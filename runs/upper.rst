@@ -220,13 +220,15 @@ against the bound of 0.57 (1.2: 0.561), and 0.585 once placed (1.2: 0.581).
 Grid and IR
 -----------
 
-The grid is the fast grade's (``fast/pdn.tcl``), unchanged. IR was judged
-once the database was routed: sign-off's ``ir`` reads 1.59% on the worst rail
+The grid is the fast grade's (``fast/pdn.tcl``), unchanged. On the placed
+database of run A, with placement power, the own check read 1.27% on VDD and
+1.28% on VSS, at the west edge near (5.7, 18.1) um (1.2's final grid read
+1.15% on its placement). That reading was taken after run A had been routed,
+not before routing it. After routing, sign-off's ``ir`` reads 1.59% on the worst rail
 (1.2: 1.53%), and the own check 2.18% on VDD at (91.0, 105.6) um, a cell row
 under the core's top edge, and 1.72% on VSS (1.2: 2.07% and 1.90%). The worst
 SRAM pin is lane 0's INL rise table at 9.55 mV. The drop stayed under 3%
-with a margin, so nothing below M9 was strengthened. The drop at the first
-placement was not read on its own, because run A was routed straight on.
+with a margin at both readings, so nothing below M9 was strengthened.
 
 Sign-off and own checks
 -----------------------
@@ -344,7 +346,8 @@ What was not run or not checked
 - Only one attempt was made, because it was a go. The grade's margin is what
   one implementation gave.
 - The levers' expected gains were written after run A (see Budget).
-- IR was not read at the first placement, only after routing.
+- IR at the first placement was read only after the same database had been
+  routed, so it did not decide whether to route.
 - The SRAM timing, power and IR figures rest on typical-only views, as in
   1.0. Power at SS and FF is the project's own estimate, and sign-off judges
   it at TT.

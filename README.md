@@ -213,9 +213,11 @@ design and bench checks at the grade's period (775.0 ps, 739.8 ps), synthesis an
 placement, the placed-database checks, the equivalence of the placed netlist with the patched RTL and
 `signoff run --early` on the placed DEF (`fast-ci`, `upper-ci`).
 
-A whole `make ci` took 631 s (10 min 31 s) on this 15-core machine (eight threads) in a fresh clone with an
-empty HOME at commit 945a7a3: 151 s in the 1.1 function checks, 20 s for the survivors and 200 s for the fast
-grade.
+A whole `make ci` took 781 s (13 min 1 s) on this 15-core machine in a fresh clone with an empty HOME at
+commit 35c93ad: 170 s in the 1.1 function checks, 24 s for the survivors, 13 s for the parallel-make check
+and 259 s for the two speed grades. The grades' steps run side by side (`grades-ci`), each flow on 6 threads
+and each sign-off run on 4, and each grade's own steps stay in order. Run one after the other they took
+1,099 s (at 9818f56). Nothing was moved from `make ci` to `make signoff`.
 
 | Target | What it does |
 |---|---|
