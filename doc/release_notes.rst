@@ -401,8 +401,16 @@ What is open
 Release run
 ===========
 
-No release run of 1.3 has been made yet, so no commit is named as v1.3. The
-figures above come from the sign-off run with ``--record`` at 528911b.
+Release v1.3 is commit 35c93ad. ``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone of it, with an empty build folder and the lock beside it, took
+109 min 3 s on 15 cores (flow on eight threads, sign-off on twelve). The 1.0,
+1.1, 1.2 and 1.3 databases came out identical to the recorded ones
+(9a59d71a9cfe, 8d4973617370, 365d7d76a25e, 6f6f7a8488fe). The four sign-offs
+gave SIGNOFF PASS (30, 31, 31 and 31 checks), and every own check passed but
+the 1.1 trunk comparison listed in ``signoff/pending``, so the run ended with
+exit status 2 (``runs/release13_excerpt.txt``). The figures above come from
+the sign-off run with ``--record`` at 528911b, and the release run gave the
+same figures.
 
 Rebuilding the releases
 =======================

@@ -151,6 +151,19 @@ sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 for 1.1, 31 for 1.2), and eve
 the 1.1 trunk comparison again, so the run ended with exit status 2; `signoff-base` and `signoff-fast`
 passed in full ([runs/release12_excerpt.txt](runs/release12_excerpt.txt)).
 
+Release 1.3, the upper grade, adds `upper/` (flow settings, parameters and its six timing models in
+`upper/views/`; the grid and clock spacing are the fast grade's), its constraints
+`constraints/pec_upper_func.sdc` and its sign-off configuration `signoff/pec_upper.toml` with the grade's
+locked limits. The grade rules of both speed grades are now one make include (`scripts/grade.mk`). The
+abstract and pin order stay those of `views/`. `make signoff` runs `signoff-base`, `signoff-eco`,
+`signoff-fast` and `signoff-upper`. **Release v1.3 is commit 35c93ad**, which the release run (`make signoff
+SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder and the lock beside it) built in
+109 min 3 s on this 15-core machine (flow on eight threads, sign-off on twelve). The 1.0 (9a59d71a9cfe),
+1.1 (8d4973617370), 1.2 (365d7d76a25e) and 1.3 (6f6f7a8488fe) databases came out identical to the recorded
+ones. The four sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 each for 1.1, 1.2 and 1.3), and every own
+check passed but the 1.1 trunk comparison, so the run ended with exit status 2; `signoff-base`,
+`signoff-fast` and `signoff-upper` passed in full ([runs/release13_excerpt.txt](runs/release13_excerpt.txt)).
+
 ## Targets and results
 
 1.0 figures are from commit 491841d, 1.1 figures from commit c307a34, 1.2 figures from commit 42c7f23 and
