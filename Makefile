@@ -182,7 +182,7 @@ check:
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
 # The sign-off command, then the project's own checks of what it does not measure, for each release on its own
-# database: 1.0, the 1.1 ECO, the 1.2 fast grade and the 1.3 upper grade (scripts/grade.mk). Every step runs,
+# database: 1.0, the 1.1 ECO, the 1.2 fast grade, the 1.3 upper grade and the 1.4 top grade (scripts/grade.mk). Every step runs,
 # and a target fails if any of its steps failed. The views are built first, because sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
@@ -194,7 +194,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
-	for release in signoff-base signoff-eco signoff-fast signoff-upper; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	for release in signoff-base signoff-eco signoff-fast signoff-upper signoff-top; do $(MAKE) --no-print-directory $$release || status=1; done; \
 	exit $$status
 
 signoff-base: $(STAGE_DIR)/gds.done views
@@ -256,3 +256,4 @@ include tests/tests.mk
 include scripts/grade.mk
 include fast/fast.mk
 include upper/upper.mk
+include top/top.mk
