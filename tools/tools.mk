@@ -18,7 +18,10 @@ SYNTH_MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_64x28,$(ASAP7_LIB_D
 # without it the ideal-clock slack at SS rose from 38 to 55 ps, for 12% more area.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* FAx1_ASAP7*
 
-SYNTH_EFFORT ?= medium
+# The top grade's netlist at medium effort missed 707.6 ps by 20 ps at the layout estimate (FLOW-040, FLOW-044)
+# and took 7,816 um2. At high effort it met the estimate with 7,704 um2, inside the floorplan bound.
+SYNTH_HIGH_EFFORT := tools/synth_top.tcl
+SYNTH_EFFORT ?= $(if $(filter $(SYNTH_HIGH_EFFORT),$(SYNTH_EXTRA)),high,medium)
 # Extra setup uncertainty on clk_core in synthesis only, in ps (see synth.tcl).
 SYNTH_MARGIN_PS ?= 80
 SYNTH_THREADS ?= 8
