@@ -37,8 +37,13 @@ Figures
 =======
 
 From the sign-off run recorded at commit 491841d and the project's own checks
-on the same database. The README's table of targets gives every target with
-its source.
+on the same database. ``signoff run signoff/pec.toml`` gave SIGNOFF PASS with
+29 checks, in both modes at SS, TT and FF (``runs/signoff_excerpt.txt``), and
+the same figures again when it was rerun with ``--record`` before the 1.1
+release. Every own check that ``make signoff`` runs after it passed. The
+README's table of targets gives every target with its source, and the
+pictures of the routed database and its clock trunk are
+``runs/pec_routed.png`` and ``runs/pec_clock_trunk.png`` (``make records``).
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +98,11 @@ What is open
 - To be agreed with the converter array and the DPD alignment: the slot codes
   and the latency of 34 core cycles (see *pec integration notes*).
 
+*pec verification notes* gives these and the other weaknesses of the tests in
+full: the seed 2 and 3 survivors, sign-off's incomplete ``rtl`` proof, the
+narrow filter's clamp cases (from 1.1) and the flat activity of the project's
+own IR check.
+
 Rebuilding
 ==========
 
@@ -116,9 +126,11 @@ levels and faults not applicable, and every one of the project's own checks
 passed after it. The rebuilt 6_final.def equals the recorded one (sha256
 9a59d71a9cfe), the committed views equal the rebuilt ones, and the run's
 figures lie within the recorded ones (check ``record``). The whole run took
-21 minutes 9 seconds of wall time, with synthesis and the layout flow on
-eight threads and the sign-off command on twelve. Its excerpt is in
-``runs/release_excerpt.txt``.
+21 minutes 9 seconds of wall time on another machine, with synthesis and the
+layout flow on eight threads and the sign-off command on twelve. Its excerpt
+is in ``runs/release_excerpt.txt``. The same run from a clean clone of
+84c4107 on the 15-core machine of the later releases gave the same database
+and SIGNOFF PASS in 36 min 31 s.
 
 An earlier release run of the same commit, in a clone with no locked limits
 beside it, also passed (29 checks, lock not applicable) in 19 minutes 21
@@ -153,15 +165,20 @@ What changed
   edge on every lane. It fails on the 1.0 RTL and passes on 1.1
   (``make eco-vectors-check``). The model, the vector generator and the
   vectors whose expected words change are patched too.
-- The 1.1 timing models are in ``eco/views/``. The LEF abstract and the pin
-  order are those of ``views/``.
+- The six 1.1 timing models are in ``eco/views/``, and the sign-off
+  configuration is ``signoff/pec_eco1.toml``. The LEF abstract and the pin
+  order are those of ``views/``, and sign-off holds the 1.1 LEF and pin table
+  equal to them.
 
 Figures
 =======
 
 From the sign-off run of ``signoff/pec_eco1.toml`` recorded at commit c307a34
 (ECO database 6_final.def sha256 8d4973617370) and the project's own checks
-on the same database. ``runs/eco1.rst`` has the ECO's record.
+on the same database. It gave SIGNOFF PASS with 30 checks
+(``runs/eco1_signoff_excerpt.txt``). ``runs/eco1.rst`` has the ECO's record,
+and ``runs/pec_eco1_routed.png`` and ``runs/pec_eco1_marked.png`` show the
+ECO database with its 1,448 patch cells.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +210,12 @@ What is open
 - The output region's clock insertion is 1.1 ps later at SS than in 1.0,
   where a frozen tree should move less than 1 ps (``signoff/pending``). No
   clock wire moved. The new wires beside the output clock leaves add
-  coupling, and eight placements and routings of the patch did not bring it below 1 ps.
+  coupling, and eight placements and routings of the patch did not bring it
+  below 1 ps (``runs/eco1.rst``). Every other own check of ``make
+  eco-checks`` passes on the ECO database (latency, four-state reset, clock
+  gates, scan shift, IR, layers, Vt mix, floorplan, trunk report, views,
+  models). By the project's own definition 1.1 is therefore not fully signed
+  off, although every target of the specification is met.
 - Everything that is open in 1.0 stays open: the surviving mutant at lane 1's
   clock gate, the SRAM estimates, and the slot codes and latency to be agreed
   with the converter array and the DPD alignment. The size below the first
@@ -240,9 +262,14 @@ their databases bit for bit.
 What changed
 ============
 
+- The release adds ``fast/`` (flow settings, power grid, clock spacing, make
+  include and the six timing models in ``fast/views/``), the constraints
+  ``constraints/pec_fast_func.sdc`` and the sign-off configuration
+  ``signoff/pec_fast.toml`` with the locked limits of the grade.
 - Synthesis maps the patched sources against 775.0 ps, with the 80 ps margin
   of 1.0 and 40 ps more on the narrow filter's cone. The first placement had
-  every stage positive at ideal clocks, so the grade went on to routing.
+  every stage positive at ideal clocks (worst +11.3 ps, the narrow filter
+  +95.4 ps), so the grade went on to routing.
 - The power grid below M9 is stronger: M8 straps at 7.2 um, a second M7
   riser pair from the INL tables to the east edge, M6 straps over the INL
   tables. M9, whose straps are the abstract's supply pins, is that of 1.0.
@@ -260,7 +287,15 @@ Figures
 
 From the sign-off run of ``signoff/pec_fast.toml`` recorded at commit 42c7f23
 (6_final.def sha256 365d7d76a25e) and the project's own checks on the same
-database.
+database. Sign-off gave SIGNOFF PASS with 30 checks, in both modes at SS, TT
+and FF, at 775.0 ps (``runs/fast/signoff_excerpt.txt``). Its frozen table
+holds ports, pins, pin order and outline to the 1.0 database, and its LEF and
+pin table equal the 1.0 views. Every own check of ``make fast-checks``
+passes on the same database (latency, four-state reset, clock gates, scan
+shift, IR, layers, Vt mix, floorplan, trunk report, abstract, views, models,
+and the routed netlist proved equal to the patched RTL). The routed database
+and its clock trunk are shown in ``runs/fast/pec_fast_routed.png`` and
+``runs/fast/pec_fast_clock_trunk.png``.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +323,11 @@ What is open
 
 - The 1.1 trunk comparison (``signoff/pending``) stays open for 1.1. It does
   not apply to the grade, whose tree is new.
+- The grade's constraint file reads the loaded corners from the text of a
+  message of the clock arrival procedure, which a changed message would
+  break. The 1.3 file asks the timer instead, and the released 1.2 file is
+  unchanged.
+- Only one implementation of the grade was made, because the first was a go.
 - The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
   slot codes and latency to be agreed with the converter array and the DPD
   alignment are open as in 1.0.
@@ -302,7 +342,8 @@ machine (flow on eight threads, sign-off on twelve). It rebuilt the 1.0
 (365d7d76a25e) databases identical to the recorded ones. The three sign-offs
 gave SIGNOFF PASS, with 30, 31 and 31 checks, and ``make fast-checks``
 passed. Every own check of 1.0 passed, and of 1.1 every one but the trunk
-comparison, which ended the run with exit status 2.
+comparison, which ended the run with exit status 2. ``signoff-base`` and
+``signoff-fast`` passed in full.
 
 Rebuilding the releases
 =======================
@@ -330,6 +371,11 @@ placement, clock tree and routing (``upper/``, ``runs/upper.rst``). Releases
 What changed
 ============
 
+- The release adds ``upper/`` (flow settings, parameters and the six timing
+  models in ``upper/views/``), the constraints
+  ``constraints/pec_upper_func.sdc`` and the sign-off configuration
+  ``signoff/pec_upper.toml`` with the grade's locked limits. The grade rules
+  of both speed grades are now one make include (``scripts/grade.mk``).
 - Synthesis maps the patched sources against 739.8 ps, with the 80 ps margin
   of 1.0 and 40 ps more on the narrow filter's cone, as in the fast grade.
 - The go or no-go trial runs through the clock tree and the global routes
@@ -352,7 +398,12 @@ Figures
 
 From the sign-off run of ``signoff/pec_upper.toml`` recorded at commit
 528911b (6_final.def sha256 6f6f7a8488fe) and the project's own checks on the
-same database (``make upper-checks``, all passing).
+same database (``make upper-checks``, all passing). Sign-off gave SIGNOFF PASS
+with 30 checks, in both modes at SS, TT and FF, at 739.8 ps
+(``runs/upper/signoff_excerpt.txt``). The grade is held to the 1.0 outline,
+pins and abstract as 1.2 is. The routed database and its clock trunk are
+shown in ``runs/upper/pec_upper_routed.png`` and
+``runs/upper/pec_upper_clock_trunk.png``.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +422,8 @@ same database (``make upper-checks``, all passing).
    * - Trunk taps, spread, insertion, skew
      - 106.7 to 115.6 ps, 8.9 ps, 244.9 ps, 23.4 ps (SS)
    * - Cells, cell area
-     - 43,725 synthesized, 45,515 placed, 7,096 um2
+     - 43,725 synthesized (sign-off's count, 43,734 in the synthesis report
+       with the nine SRAMs), 45,515 placed, 7,096 um2
    * - SLVT share
      - 11.3% (10.7% in 1.2, limit 35%)
    * - Utilization at the floorplan
@@ -391,7 +443,9 @@ What is open
 ============
 
 - Only one attempt was made at the trial, because it was a go, so the
-  grade's margin is what one implementation gave.
+  grade's margin is what one implementation gave. The stage budget and its
+  levers were written down after that attempt, not before
+  (``runs/upper.rst``).
 - The utilization at the floorplan leaves 0.006 below its bound, which is
   little room for a later change that adds cells.
 - The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
@@ -408,9 +462,10 @@ fresh clone of it, with an empty build folder and the lock beside it, took
 (9a59d71a9cfe, 8d4973617370, 365d7d76a25e, 6f6f7a8488fe). The four sign-offs
 gave SIGNOFF PASS (30, 31, 31 and 31 checks), and every own check passed but
 the 1.1 trunk comparison listed in ``signoff/pending``, so the run ended with
-exit status 2 (``runs/release13_excerpt.txt``). The figures above come from
-the sign-off run with ``--record`` at 528911b, and the release run gave the
-same figures.
+exit status 2 (``runs/release13_excerpt.txt``). ``signoff-base``,
+``signoff-fast`` and ``signoff-upper`` passed in full. The figures above come
+from the sign-off run with ``--record`` at 528911b, and the release run gave
+the same figures.
 
 Rebuilding the releases
 =======================

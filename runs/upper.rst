@@ -94,8 +94,12 @@ Trial: run A
 Synthesis maps the patched sources at 739.8 ps with the 80 ps margin on
 clk_core, and the narrow filter's cone gets 40 ps more of its own
 (``tools/synth_upper.tcl``), as in 1.2. The netlist has 43,734 cells and
-7,753 um2 (1.2: 43,664 and 7,697 um2, +0.7%), and by the synthesis tool's
-layout estimate it misses 739.8 ps by 2 ps (1.2 met 775.0 ps with 2 ps). It
+7,753 um2 in the synthesis report of run A, the nine SRAMs included (1.2:
+43,664 and 7,697 um2, +0.7%), and by the synthesis tool's layout estimate it
+misses 739.8 ps by 2 ps (1.2 met 775.0 ps with 2 ps). Sign-off counts 43,725
+cells in the grade's synthesized netlist at 528911b (``synth_cells`` in
+``runs/upper/signoff_excerpt.txt``), nine fewer, because its count leaves the
+SRAMs out, and its ``size`` check counts 43,702 without buffers and ties. It
 was placed in the 1.0 floorplan with the fast grade's grid and clock spacing.
 
 The go limit is 2% of the period, -14.8 ps, for every stage after the clock

@@ -1,0 +1,275 @@
+==================
+pec build and test
+==================
+
+Every release of ``pec`` is built by make from the committed files of this
+repository and the installed tools. Release 1.0 is the flat block, release
+1.1 is a functional ECO on its routed database, and releases 1.2 and 1.3 are
+new implementations of the 1.1 sources in the 1.0 outline.
+
+Tools
+=====
+
+The project needs:
+
+- the installed sign-off command ``signoff``, whose SIGNOFF PASS alone signs
+  a release off
+- OpenROAD-flow-scripts with the ASAP7 platform (``FLOW_HOME``)
+- OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3
+
+Synthesis, placement and routing, four-state simulation and equivalence run
+on the team's own tools. ``tools/README.rst`` names them, their versions and
+the step that each one runs.
+
+Building
+========
+
+``build/`` may be a link to a cache folder. Every stage is rebuilt from the
+committed files and is redone when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - Release
+     - Command
+     - Routed database (6_final.def sha256)
+     - First recorded at
+   * - 1.0
+     - ``make``
+     - 9a59d71a9cfe
+     - 491841d
+   * - 1.1
+     - ``make eco``
+     - 8d4973617370
+     - c307a34
+   * - 1.2, fast grade
+     - ``make fast-gds``
+     - 365d7d76a25e
+     - 42c7f23
+   * - 1.3, upper grade
+     - ``make upper-gds``
+     - 6f6f7a8488fe
+     - 528911b
+
+``make`` rebuilds the 1.0 database bit for bit. ``make eco`` builds the 1.1
+database on it once it exists (``eco/README.rst``). The speed grades are
+built from the patched copy of the sources, in the flow variants ``fast`` and
+``upper``, with the grade rules of ``scripts/grade.mk``.
+
+``make signoff`` rebuilds every release from a clean checkout to GDS, ECO
+included, and runs ``signoff-base``, ``signoff-eco``, ``signoff-fast`` and
+``signoff-upper`` in turn. Each builds its database and views, runs its
+sign-off and then the project's own checks, and can be run alone once the
+databases that it starts from exist. ``SIGNOFF_ARGS=--record`` writes the
+figures to ``runs/signoff.csv``, and ``SIGNOFF_ARGS=--release`` applies the
+release bars. ``make signoff`` runs outside CI, and its failures are the next
+work.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis into ``build/synth/pec.v``
+   * - ``make floorplan place cts route finish gds``
+     - the layout stages, each saved as a database
+   * - ``make global-route``
+     - the layout through the global routes only, for a trial's reading
+   * - ``make signoff``
+     - ``signoff-base``, ``signoff-eco``, ``signoff-fast`` and
+       ``signoff-upper`` in turn (``SIGNOFF_ARGS=--record`` or
+       ``--release``)
+   * - ``make signoff-base signoff-eco signoff-fast signoff-upper``
+     - one release each: its database, views, sign-off and own checks
+   * - ``make views check-views``
+     - hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC,
+       GDS, pin order)
+   * - ``make check-models``
+     - the timing models against the flat block's port timing at SS and FF
+   * - ``make views-commit``
+     - views and both checks, then the LEF, the models and the pin order
+       copied into ``views/``
+   * - ``make trunk_report``
+     - the clock trunk report at SS, TT and FF
+   * - ``make records``
+     - routed and clock trunk pictures, worst setup and hold paths and the
+       trunk report in ``runs/`` (``runs/records.rst``)
+   * - ``make check-latency check-reset-x check-clock-gates``
+     - latency at every accepted setting, four-state reset check, regional
+       gate bench
+   * - ``make stage-timing``
+     - placed setup slack into each pipeline stage at SS
+   * - ``make check-postroute``
+     - scan shift through every chain, IR drop per rail, routed layers and
+       pin sides
+   * - ``make equivalence``
+     - equivalence of the synthesized netlist with the RTL
+   * - ``make equivalence-final equivalence-pairs``
+     - the routed netlist against the RTL, and against the synthesized
+       netlist register by register
+   * - ``make power-corners``
+     - workload power at SS, TT and FF from a sign-off run's activity and
+       parasitics
+   * - ``make eco-src eco-synth``
+     - the 1.1 patched copy of the sources under ``build/eco/src``, and its
+       synthesis
+   * - ``make eco``
+     - the 1.1 ECO on the routed 1.0 database, to GDS (``eco/README.rst``)
+   * - ``make eco-equivalence``
+     - the ECO netlist against the resynthesized one, register by register
+   * - ``make eco-views eco-views-commit``
+     - the 1.1 views, and its timing models copied into ``eco/views/``
+   * - ``make eco-checks``
+     - the project's own checks on the ECO database and patched sources
+   * - ``make eco-vectors-check eco-workload-check``
+     - narrow vectors failing on 1.0 and passing on 1.1, workload figures
+       equal
+   * - ``make fast-synth fast-place fast-gds``, ``make upper-...``
+     - a speed grade's synthesis and layout stages, in the flow variant
+       ``fast`` or ``upper`` (every ``fast-`` target below has its
+       ``upper-`` twin, from ``scripts/grade.mk``)
+   * - ``make fast-global-route``
+     - the grade's layout through the global routes only, for a trial's
+       reading
+   * - ``make fast-stage-timing fast-stage-timing-grt
+       fast-stage-timing-routed``
+     - the grade's stage table at placement (ideal clocks), after global
+       routing (propagated clocks) and after routing, with the narrow
+       filter's row
+   * - ``make fast-views fast-views-commit fast-checks``
+     - the grade's views, its timing models copied into ``fast/views/``, and
+       its own checks
+   * - ``make fast-records fast-power-corners``
+     - the grade's pictures, worst paths and trunk report in ``runs/fast/``,
+       and its power at SS, TT and FF
+   * - ``make fast-ci``
+     - the grade's part of ``make ci``
+   * - ``make check-parallel-src``
+     - the patched copy built by makes side by side against a serial make's
+       (and its ``-fault`` target)
+   * - ``make check-survivor-tests check-survivor-proofs``
+     - the extra bench and the proofs for the seed 2 and 3 mutant survivors
+       (and their ``-fault`` targets)
+   * - ``make check-narrow-proof check-narrow-lane-proof``
+     - proofs of the lanes' narrow decision against the rule on the clamped
+       codes: the decision's lines alone, and each whole patched lane with
+       its codes
+
+Continuous integration
+======================
+
+The test command, which CI runs through ``.ci/run``, is ``make ci``. It runs
+the function checks of sign-off (lock, design, bench, coverage, mutants),
+synthesis and the flow through placement, and the placed-database checks
+(unconstrained endpoints, constraints that match nothing, macro legality,
+supply connections), each seen to fail on a planted input in every run. It
+then proves the placed netlist equal to the RTL, runs ``signoff run
+--early`` on the placed DEF and checks the floorplan.
+
+For release 1.1 it runs the same function checks on the patched copy and
+requires the narrow-pulse vectors to fail on the 1.0 RTL and pass on the
+patched RTL. It runs the extra bench and the survivor proofs, each with its
+fault target (``ci-survivors``), and the parallel-make check of the patched
+copy with its fault target (``ci-parallel-src``). For each speed grade it runs
+sign-off's lock, design and bench checks at the grade's period (775.0 ps,
+739.8 ps), synthesis and the flow through placement, the placed-database
+checks, the equivalence of the placed netlist with the patched RTL and
+``signoff run --early`` on the placed DEF (``fast-ci``, ``upper-ci``).
+
+Two makes that both need the 1.1 patched copy can run side by side. ``make
+check-parallel-src`` shows that two invocations and a ``make -j 2`` give the
+serial make's copy (``runs/parallel_src.txt``).
+
+The grades' steps run side by side (``grades-ci``), each flow on 6 threads
+and each sign-off run on 4, and each grade's own steps stay in order. A whole
+``make ci`` in a fresh clone with an empty HOME at commit 35c93ad took
+781 s (13 min 1 s) on a 15-core machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of ``make ci``
+     - Time
+   * - 1.1 function checks
+     - 170 s
+   * - survivors
+     - 24 s
+   * - parallel-make check
+     - 13 s
+   * - both speed grades, side by side
+     - 259 s
+   * - whole run
+     - 781 s
+
+With the grades' steps one after the other, a fresh ``make ci`` took
+1,099 s at 9818f56. Nothing was moved from ``make ci`` to ``make signoff``.
+
+Release run
+===========
+
+A release is the commit that the release run built. The release run is
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty build
+folder and the locked limits beside it, with the flow on eight threads and
+sign-off on twelve. It rebuilds every release, compares each database with
+the recorded one and runs every sign-off and own check. Since 1.1 the 1.1
+trunk comparison, an own check listed in ``signoff/pending``, has failed in
+every release run, which therefore ended with exit status 2. The run of v1.3
+took 109 min 3 s on 15 cores, and *pec release notes* gives the run of each
+release in its section Release run.
+
+Repository
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Folder
+     - Content
+   * - ``rtl/``
+     - SystemVerilog, one module per file. ``rtl/models/`` holds plain models
+       of both SRAMs.
+   * - ``tb/``
+     - the self-checking top-level testbench
+   * - ``model/``
+     - the bit-exact reference model, its self-test, the vector generator
+       and the accuracy study
+   * - ``tests/``
+     - vectors from the model (``tests/cases/``), the own benches, the extra
+       bench and proofs, and cell models of the project's checks
+   * - ``constraints/``
+     - one SDC per mode, and the functional SDC of each speed grade
+   * - ``flow/``
+     - flow settings and layout scripts: floorplan, macros, pins, power
+       grid, scan, clock trunk, repair
+   * - ``scripts/``
+     - the project's own checks and make includes
+   * - ``signoff/``
+     - sign-off configurations of 1.0, 1.1, 1.2 and 1.3, the
+       specification's limits and the pending list
+   * - ``eco/``
+     - the 1.1 ECO: patches, layout scripts, make includes and the 1.1
+       timing models
+   * - ``fast/``
+     - the 1.2 fast grade: flow settings, power grid, clock spacing,
+       parameters and timing models
+   * - ``upper/``
+     - the 1.3 upper grade: flow settings, parameters and timing models (grid
+       and clock spacing are the fast grade's)
+   * - ``doc/``
+     - specification, interface, design review, integration notes, hand-off
+       views, release notes, verification notes, this page
+   * - ``runs/``
+     - the run table and the record of each run that decided something
+   * - ``views/``
+     - the committed abstract, timing models and pin order, generated by
+       ``make views-commit``
+   * - ``tools/``
+     - everything that names the team's tools
