@@ -70,17 +70,23 @@ grade_grt_timing = mkdir -p $(call grade_dir,$(1)) && source $(call grade_dir,$(
 
 # THE ROUTED STAGE TABLE
 # make stage-timing on the routed grade at SS, with the tree and sign-off's parasitics, so that each stage's
-# routed slack stands beside its placed and globally routed one.
-grade_routed_timing = mkdir -p $(call grade_dir,$(1))/stage_timing_routed && \
-  STAGE_CONES=1 CORNER=SS CORNER_DEF=$(call grade_results,$(1))/6_final.def \
-  CORNER_SDC=$(call grade_sdc_dir,$(1))/pec_func.sdc CORNER_SPEF=$(call grade_signoff,$(1))/parasitics/SS.spef \
-  CORNER_SIGNOFF=$(call grade_signoff,$(1)) CORNER_WORK=$(call grade_dir,$(1))/stage_timing_routed \
+# routed slack stands beside its placed and globally routed one. The second and third arguments name another
+# routed DEF and the sign-off run that extracted it, and the fourth the table's name.
+grade_routed_timing = mkdir -p $(call grade_dir,$(1))/$(4) && \
+  STAGE_CONES=1 CORNER=SS CORNER_DEF=$(2) \
+  CORNER_SDC=$(call grade_sdc_dir,$(1))/pec_func.sdc CORNER_SPEF=$(3)/parasitics/SS.spef \
+  CORNER_SIGNOFF=$(3) CORNER_WORK=$(call grade_dir,$(1))/$(4) \
   openroad -no_init -no_splash -threads 4 -exit scripts/stage_timing.tcl \
-  > $(call grade_dir,$(1))/stage_timing_routed.log 2>&1 \
-  || { tail -20 $(call grade_dir,$(1))/stage_timing_routed.log; exit 1; }; \
+  > $(call grade_dir,$(1))/$(4).log 2>&1 \
+  || { tail -20 $(call grade_dir,$(1))/$(4).log; exit 1; }; \
   grep -E '^(stage|FAIL|STAGE|PARASITICS|SIGNOFF)|^[a-z_0-9]+ +-?[0-9]' \
-  $(call grade_dir,$(1))/stage_timing_routed.log > $(call grade_dir,$(1))/stage_timing_routed.txt; \
-  cat $(call grade_dir,$(1))/stage_timing_routed.txt
+  $(call grade_dir,$(1))/$(4).log > $(call grade_dir,$(1))/$(4).txt; \
+  cat $(call grade_dir,$(1))/$(4).txt
+
+# THE ROUTED STAGE TABLE BEFORE THE SETUP ECO
+# A grade whose flow runs the setup ECO (flow/eco_setup.tcl) keeps the routed DEF from before it. Sign-off's
+# timing extracts that DEF in a run of its own, and the stage table reads those parasitics.
+grade_pre_eco = $(call grade_dir,$(1))/pre_eco
 
 # OWN CHECKS
 # The project's own checks on the grade's sources, routed database and views. They read what make GRADE-gds and
@@ -114,7 +120,7 @@ $(call grade_design,$(1)): $(ECO_SRC)/applied scripts/grade.mk $(1)/$(1).mk
 	  $$(ECO_DESIGN) $$$$tmp $(1) $($(1).core_ns) $($(1).dfe_ns) $(call grade_sdc_files,$(1)); \
 	mv $$$$tmp $$@
 
-.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed views check-abstract views-commit \
+.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed stage-timing-pre-eco views check-abstract views-commit \
   checks $(GRADE_CHECKS) records power-corners ci ci-function) signoff-$(1)
 
 $(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1))
@@ -125,7 +131,14 @@ $(1)-stage-timing-grt: $(call grade_design,$(1))
 	$$(call grade_grt_timing,$(1))
 
 $(1)-stage-timing-routed: $(call grade_sdc_dir,$(1))/pec_func.sdc
-	$$(call grade_routed_timing,$(1))
+	$$(call grade_routed_timing,$(1),$(call grade_results,$(1))/6_final.def,$(call grade_signoff,$(1)),stage_timing_routed)
+
+$(1)-stage-timing-pre-eco: $(call grade_sdc_dir,$(1))/pec_func.sdc
+	mkdir -p $(call grade_pre_eco,$(1))/layout
+	cp $(call grade_results,$(1))/5_2_route_pre_eco.def $(call grade_pre_eco,$(1))/layout/6_final.def
+	signoff run signoff/pec_$(1).toml -j $$(SIGNOFF_JOBS) --only slack -D layout=$(call grade_pre_eco,$(1))/layout \
+	  --out $(call grade_pre_eco,$(1))/signoff | tee $(call grade_pre_eco,$(1))/signoff.log || true
+	$$(call grade_routed_timing,$(1),$(call grade_pre_eco,$(1))/layout/6_final.def,$(call grade_pre_eco,$(1))/signoff,stage_timing_pre_eco)
 
 # CONTINUOUS INTEGRATION
 # The grade's function checks at its period, its flow through placement with the placed-database checks, the

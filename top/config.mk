@@ -13,3 +13,12 @@ export PDN_TCL = $(abspath $(PEC_TOP)/../fast/pdn.tcl)
 # ROUTING
 # Clock nets are routed with double spacing.
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(PEC_TOP)/../fast/clock_spacing.tcl)
+
+# SETUP ECO
+# Run on the routed database before fill (eco_setup.tcl). The margin covers the difference between the flow's
+# extraction and sign-off's at SS.
+export POST_DETAIL_ROUTE_TCL = $(PEC_FLOW)/eco_setup.tcl
+export PEC_SETUP_ECO_MARGIN = 15
+export PEC_SETUP_ECO_PASSES = 10
+export PEC_SETUP_ECO_DONT_USE = $(DONT_USE_CELLS)
+export PEC_SETUP_ECO_RCX_RULES = $(RCX_RULES)
