@@ -44,6 +44,21 @@ pec_fast,setup_slack_ns,0.01372
 pec_fast,synth_cells,43655
 pec_fast,timed_endpoints,33690
 pec_fast,wire_length_um,172334
+pec_top,bench_latency_cycles,34
+pec_top,bench_mpulse_per_s,4239.68
+pec_top,cell_area_um2,7055.17
+pec_top,core_area_um2,14971.1
+pec_top,die_area_um2,16061.9
+pec_top,excepted_endpoints,8
+pec_top,exceptions,8
+pec_top,hold_slack_ns,0.009129
+pec_top,max_delays_ns,2.54892
+pec_top,period_ns,0.7076
+pec_top,power_mw,80.3033
+pec_top,setup_slack_ns,0.020798
+pec_top,synth_cells,43411
+pec_top,timed_endpoints,33690
+pec_top,wire_length_um,171850
 pec_upper,bench_latency_cycles,34
 pec_upper,bench_mpulse_per_s,4055.15
 pec_upper,cell_area_um2,7096.3
