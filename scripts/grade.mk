@@ -120,7 +120,7 @@ $(call grade_design,$(1)): $(ECO_SRC)/applied scripts/grade.mk $(1)/$(1).mk
 	  $$(ECO_DESIGN) $$$$tmp $(1) $($(1).core_ns) $($(1).dfe_ns) $(call grade_sdc_files,$(1)); \
 	mv $$$$tmp $$@
 
-.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed stage-timing-pre-eco views check-abstract views-commit \
+.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed stage-timing-pre-eco check-ir-grt views check-abstract views-commit \
   checks $(GRADE_CHECKS) records power-corners ci ci-function) signoff-$(1)
 
 $(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1))
@@ -201,6 +201,17 @@ $(1)-check-scan-shift:
 
 $(1)-check-ir:
 	$$(call grade_routed_make,$(1)) IR_DIR=$(call grade_checks,$(1))/ir IR_SRAM_SCALE=$($(1).sram_scale) check-ir
+
+# The same check on the globally routed database, whose cells are those of the tree and the repair before
+# detailed routing. The flow's tool alone reads that database, so it is written out as DEF first.
+$(1)-check-ir-grt:
+	mkdir -p $(call grade_checks,$(1))/ir_grt
+	printf 'read_db %s\nwrite_def %s\n' $(call grade_results,$(1))/5_1_grt.odb $(call grade_checks,$(1))/ir_grt/5_1_grt.def \
+	  > $(call grade_checks,$(1))/ir_grt/write_def.tcl
+	$(OPENROAD_EXE) -exit $(call grade_checks,$(1))/ir_grt/write_def.tcl > $(call grade_checks,$(1))/ir_grt/write_def.log 2>&1
+	$$(call grade_routed_make,$(1)) ROUTED_DEF=$(call grade_checks,$(1))/ir_grt/5_1_grt.def \
+	  ROUTED_SDC=$(call grade_results,$(1))/5_1_grt.sdc IR_DIR=$(call grade_checks,$(1))/ir_grt \
+	  IR_SRAM_SCALE=$($(1).sram_scale) check-ir
 
 $(1)-check-routed:
 	$$(call grade_routed_make,$(1)) check-routed
