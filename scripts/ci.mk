@@ -69,12 +69,12 @@ ci-parallel-src:
 	$(MAKE) --no-print-directory check-parallel-src check-parallel-src-fault
 
 # SPEED GRADES
-# The two grades' steps run side by side, each flow on 6 threads and each sign-off run on 4, so that together
-# they stay within the machine's 15 cores. Both need the patched copy, which makes side by side build safely.
+# The three grades' steps run side by side, each flow, synthesis and sign-off run on 4 threads, so that together
+# they stay within the machine's 15 cores. All need the patched copy, which makes side by side build safely.
 # The output of each grade is kept together.
-GRADES_CI_THREADS := 6
+GRADES_CI_THREADS := 4
 grades-ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addsuffix -ci,$(GRADES)) \
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) --output-sync=recurse $(addsuffix -ci,$(GRADES)) \
 	  $(addsuffix .threads=$(GRADES_CI_THREADS),$(GRADES)) SYNTH_THREADS=$(GRADES_CI_THREADS) CI_THREADS=4
 
 # PLACEMENT

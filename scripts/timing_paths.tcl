@@ -82,5 +82,26 @@ if { $signoff_run == "" } {
   }
 }
 puts $file [format "WORST %.2f %s" $worst $endpoint]
+
+# PORT PATHS
+# The edge word's output delay and the reset bound both count from the mean clock arrival, so their slack is
+# the margin left inside the block for clock-to-output, wire and the synchronizer's first stage.
+if { $mode eq "func" && $side eq "max" } {
+  puts $file ""
+  foreach { label ports direction } {
+    "edge word outputs" {edge_code[*] edge_suppress[*]} -to
+    "reset ports" {rst_core_n rst_dfe_n} -from
+  } {
+    set paths [find_timing_paths -path_delay max $direction [get_ports $ports] -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      puts $file "ERROR no setup path for the $label"
+      set status 1
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $file [format "PORT %-18s worst setup slack %.1f ps, %s to %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $file
 exit $status
