@@ -38,3 +38,6 @@ fast-D,f94e0be (M8 from 1.8 um; LEF equal),3,GDS (sign-off failed exceptions),45
 fast-D',42c7f23 (as D; comment order),3,GDS (signed off),45600,7045,+13.7,0,+9.8,0,0,fast.rst
 upper-A-trial,528911b,3,global routing (739.8 ps; propagated clocks; global-route parasitics),43734,7753,+9.1 (every stage; placed at ideal clocks -5.5),,,0,,upper.rst
 upper-A,528911b,3,GDS (signed off),45515,7096,+18.1,0,+9.7,0,0,upper.rst
+top-A-trial,0c0c2d3,3,global routing (707.6 ps; propagated clocks; global-route parasitics),43420,7704,+10.1 (every stage; placed at ideal clocks +14.6),,,0,,top.rst
+top-A,0c0c2d3,3,GDS (signed off; setup ECO at 15 ps; before it +16.4),45239,7055,+20.8,0,+9.1,0,0,top.rst
+top-eco40,1d17d52,3,GDS (trial; setup ECO at 40 ps; sign-off slack check only),45243,,+42.4,0,+9.1,0,,top.rst
