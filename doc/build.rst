@@ -4,8 +4,8 @@ pec build and test
 
 Every release of ``pec`` is built by make from the committed files of this
 repository and the installed tools. Release 1.0 is the flat block, release
-1.1 is a functional ECO on its routed database, and releases 1.2 and 1.3 are
-new implementations of the 1.1 sources in the 1.0 outline.
+1.1 is a functional ECO on its routed database, and releases 1.2, 1.3 and 1.4
+are new implementations of the 1.1 sources in the 1.0 outline.
 
 Tools
 =====
@@ -51,20 +51,30 @@ committed files and is redone when the content of its inputs changes.
      - ``make upper-gds``
      - 6f6f7a8488fe
      - 528911b
+   * - 1.4, top grade
+     - ``make top-gds``
+     - 3801f3c3fd6f
+     - 0c0c2d3
 
 ``make`` rebuilds the 1.0 database bit for bit. ``make eco`` builds the 1.1
 database on it once it exists (``eco/README.rst``). The speed grades are
-built from the patched copy of the sources, in the flow variants ``fast`` and
-``upper``, with the grade rules of ``scripts/grade.mk``.
+built from the patched copy of the sources, in the flow variants ``fast``,
+``upper`` and ``top``, with the grade rules of ``scripts/grade.mk``.
+
+The top grade's flow configuration (``top/config.mk``) sets the hook after
+detailed routing to the setup ECO (``flow/eco_setup.tcl``), with its target
+of 15 ps. The ECO runs on the routed database before fill and writes the
+routed DEF from before it as ``5_2_route_pre_eco.def`` beside the flow's
+results. The other grades have no such hook.
 
 ``make signoff`` rebuilds every release from a clean checkout to GDS, ECO
-included, and runs ``signoff-base``, ``signoff-eco``, ``signoff-fast`` and
-``signoff-upper`` in turn. Each builds its database and views, runs its
-sign-off and then the project's own checks, and can be run alone once the
-databases that it starts from exist. ``SIGNOFF_ARGS=--record`` writes the
-figures to ``runs/signoff.csv``, and ``SIGNOFF_ARGS=--release`` applies the
-release bars. ``make signoff`` runs outside CI, and its failures are the next
-work.
+included, and runs ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
+``signoff-upper`` and ``signoff-top`` in turn. Each builds its database and
+views, runs its sign-off and then the project's own checks, and can be run
+alone once the databases that it starts from exist.
+``SIGNOFF_ARGS=--record`` writes the figures to ``runs/signoff.csv``, and
+``SIGNOFF_ARGS=--release`` applies the release bars. ``make signoff`` runs
+outside CI, and its failures are the next work.
 
 Make targets
 ============
@@ -82,10 +92,11 @@ Make targets
    * - ``make global-route``
      - the layout through the global routes only, for a trial's reading
    * - ``make signoff``
-     - ``signoff-base``, ``signoff-eco``, ``signoff-fast`` and
-       ``signoff-upper`` in turn (``SIGNOFF_ARGS=--record`` or
-       ``--release``)
-   * - ``make signoff-base signoff-eco signoff-fast signoff-upper``
+     - ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
+       ``signoff-upper`` and ``signoff-top`` in turn
+       (``SIGNOFF_ARGS=--record`` or ``--release``)
+   * - ``make signoff-base signoff-eco signoff-fast signoff-upper
+       signoff-top``
      - one release each: its database, views, sign-off and own checks
    * - ``make views check-views``
      - hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC,
@@ -130,10 +141,11 @@ Make targets
    * - ``make eco-vectors-check eco-workload-check``
      - narrow vectors failing on 1.0 and passing on 1.1, workload figures
        equal
-   * - ``make fast-synth fast-place fast-gds``, ``make upper-...``
+   * - ``make fast-synth fast-place fast-gds``, ``make upper-...``,
+       ``make top-...``
      - a speed grade's synthesis and layout stages, in the flow variant
-       ``fast`` or ``upper`` (every ``fast-`` target below has its
-       ``upper-`` twin, from ``scripts/grade.mk``)
+       ``fast``, ``upper`` or ``top`` (every ``fast-`` target below has its
+       ``upper-`` and ``top-`` twins, from ``scripts/grade.mk``)
    * - ``make fast-global-route``
      - the grade's layout through the global routes only, for a trial's
        reading
@@ -142,12 +154,19 @@ Make targets
      - the grade's stage table at placement (ideal clocks), after global
        routing (propagated clocks) and after routing, with the narrow
        filter's row
+   * - ``make top-stage-timing-pre-eco``
+     - the routed stage table on the DEF from before the setup ECO, with
+       the parasitics of sign-off's slack check on that DEF (only for a
+       grade whose flow runs the setup ECO, so far the top grade)
+   * - ``make fast-check-ir-grt``
+     - the own IR check on the globally routed database, written out as DEF
    * - ``make fast-views fast-views-commit fast-checks``
      - the grade's views, its timing models copied into ``fast/views/``, and
        its own checks
    * - ``make fast-records fast-power-corners``
-     - the grade's pictures, worst paths and trunk report in ``runs/fast/``,
-       and its power at SS, TT and FF
+     - the grade's pictures, worst paths, worst port paths (edge word
+       outputs, reset ports) and trunk report in ``runs/fast/``, and its
+       power at SS, TT and FF
    * - ``make fast-ci``
      - the grade's part of ``make ci``
    * - ``make check-parallel-src``
@@ -178,18 +197,22 @@ patched RTL. It runs the extra bench and the survivor proofs, each with its
 fault target (``ci-survivors``), and the parallel-make check of the patched
 copy with its fault target (``ci-parallel-src``). For each speed grade it runs
 sign-off's lock, design and bench checks at the grade's period (775.0 ps,
-739.8 ps), synthesis and the flow through placement, the placed-database
-checks, the equivalence of the placed netlist with the patched RTL and
-``signoff run --early`` on the placed DEF (``fast-ci``, ``upper-ci``).
+739.8 ps, 707.6 ps), synthesis and the flow through placement, the
+placed-database checks, the equivalence of the placed netlist with the
+patched RTL and ``signoff run --early`` on the placed DEF (``fast-ci``,
+``upper-ci``, ``top-ci``). The setup ECO runs after routing, so CI does not
+reach it.
 
 Two makes that both need the 1.1 patched copy can run side by side. ``make
 check-parallel-src`` shows that two invocations and a ``make -j 2`` give the
 serial make's copy (``runs/parallel_src.txt``).
 
-The grades' steps run side by side (``grades-ci``), each flow on 6 threads
-and each sign-off run on 4, and each grade's own steps stay in order. A whole
-``make ci`` in a fresh clone with an empty HOME at commit 35c93ad took
-781 s (13 min 1 s) on a 15-core machine:
+The grades' steps run side by side (``grades-ci``), and each grade's own
+steps stay in order. With the three grades, each flow, synthesis and
+sign-off run has 4 threads, so that together they stay within 15 cores.
+Before the top grade, the two grades ran each flow on 6 threads and each
+sign-off run on 4, and a whole ``make ci`` in a fresh clone with an empty
+HOME at commit 35c93ad took 781 s (13 min 1 s) on a 15-core machine:
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +275,8 @@ Repository
    * - ``scripts/``
      - the project's own checks and make includes
    * - ``signoff/``
-     - sign-off configurations of 1.0, 1.1, 1.2 and 1.3, the
-       specification's limits and the pending list
+     - sign-off configurations of 1.0 to 1.4, the specification's limits
+       and the pending list
    * - ``eco/``
      - the 1.1 ECO: patches, layout scripts, make includes and the 1.1
        timing models
@@ -263,6 +286,9 @@ Repository
    * - ``upper/``
      - the 1.3 upper grade: flow settings, parameters and timing models (grid
        and clock spacing are the fast grade's)
+   * - ``top/``
+     - the 1.4 top grade: flow settings with the setup ECO hook, parameters
+       and timing models (grid and clock spacing are the fast grade's)
    * - ``doc/``
      - specification, interface, design review, integration notes, hand-off
        views, release notes, verification notes, this page

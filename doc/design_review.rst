@@ -479,3 +479,88 @@ upper-checks`` on the same database. The runs are described in
        upper-stage-timing-routed``) in ``runs/upper.rst``
      - passes: every stage positive at SS (worst +18.1 ps, coefficients),
        the six stages +20.0 to +27.5 ps
+
+Release 1.4 review
+==================
+
+The plan for the top grade at 1413.12 MHz (constrained at 707.6 ps) was
+worked through against its limits and the records of the fast and upper
+grades before run A. The budget (eleven stages short by 76.9 ps in all
+against the upper grade's routed table less 31.2 ps), the period,
+uncertainty and throughput arithmetic, the port budgets, the area headroom,
+IR, power and the clock targets recomputed without a failing case, and the
+limits were not changed. The four findings below changed the plan. The status
+gives the result of the grade's sign-off run recorded in ``runs/signoff.csv``
+under ``pec_top`` (commit 0c0c2d3) and of ``make top-checks`` on the same
+database. The runs are described in ``runs/top.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - T1
+     - A go limit after global routing cannot judge stages this close. From
+       global routing to routing the upper grade's stages gained 5.2 ps
+       (coefficients) to 15.9 ps (u x mu), and the fast grade's 4.8 to
+       25.1 ps. A trial that would route to exactly 0 ps reads -15.9 ps on
+       u x mu after global routing, a no-go at 2% of the period (-14.2 ps),
+       and a stage at -14.2 ps there may route to -9 ps with no setup ECO in
+       the flow to recover it. The upper grade's globally routed table less
+       31.2 ps puts ten stages past -14.2 ps.
+     - high
+     - An attempt is routed when global routing leaves no overflow and every
+       stage is within 5% of the period (-35.4 ps). It is judged on the
+       routed stage table with sign-off's parasitics after a scripted setup
+       ECO stage on the routed database, and closes when every stage is
+       positive. The placed and globally routed tables are kept beside it.
+     - run A's stage tables in ``runs/top.rst``: placed (``make
+       top-stage-timing``), after global routing (``make
+       top-stage-timing-grt``), routed before and after the setup ECO
+       (``make top-stage-timing-pre-eco``, ``make top-stage-timing-routed``)
+     - passes: no overflow and worst +10.1 ps (phase C2 x mu) after global
+       routing, every routed stage positive after the ECO (worst +20.8 ps,
+       phase u x mu)
+   * - T2
+     - A no-go left no routed database to sign off. Three attempts stopped
+       after global routing would leave no sign-off figure, no pending row
+       and no views, while the hand-off and the release go on from the best
+       routed database.
+     - medium
+     - A no-go signs off the best routed attempt, lists the miss in
+       ``signoff/pending`` with sign-off's worst slack, and builds the views
+       from it. The README then says that the grade is not signed off.
+     - sign-off's record of the grade's final database
+       (``runs/top/signoff_excerpt.txt``)
+     - passes: SIGNOFF PASS with 30 checks on database 3801f3c3fd6f. The
+       no-go path was not taken
+   * - T3
+     - The port margins were counted two ways. The edge word's 338 ps left
+       out the uncertainty (707.6 - 370 - 21.2 = 316.4 ps), and the reset
+       bound's 118 ps took the period step but not the half-cycle port
+       budget's own step.
+     - low
+     - Both are counted as period less budget less uncertainty, about
+       316 ps for the edge word and about 135 ps of slack on the reset
+       bound.
+     - the worst port paths in the grade's sign-off timing (lines at the end
+       of ``runs/top/timing_func_SS_setup.txt``, ``make top-records``)
+     - passes: the edge word keeps 134.1 ps of its 316.4 ps as slack, the
+       reset bound 155.7 ps against about 135 ps planned
+   * - T4
+     - The no-go's example change could not reach most short stages. The
+       SRAMs register their address inside, so the read stages' spare time
+       only helps width product and INL product (11.9 of 76.9 ps), and that
+       spare time rests on the typical-only SRAM view.
+     - low
+     - The plan names changes in the coefficient and Horner stages
+       themselves and marks the SRAM figure as an estimate.
+     - the RTL change named in the run record if the trial is a no-go
+     - not needed: the trial closed at run A, so no RTL change was named.
+       The read stages' spare time remains an estimate on the
+       typical-only SRAM view

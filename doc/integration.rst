@@ -733,3 +733,134 @@ Four copies of the upper grade draw 252.7 mW at SS, 307.2 mW at TT and
 382.7 mW at FF, of which the SRAMs take 156.2, 191.7 and 231.0 mW. The IR drop
 of 1.59% is the block's share, as in 1.0, and the SoC's drop down to the M9
 straps adds to it for each copy.
+
+Release 1.4, the top grade
+==========================
+
+The top grade runs clk_core at 1413.12 MHz and clk_dfe at 706.56 MHz, for
+4239.36 Mpulse/s. Both clocks are constrained slightly fast, at 707.6 ps and
+1415.2 ps, the generator's 707.654 ps rounded down to 0.1 ps. Like the other
+speed grades it is a new layout of the 1.1 function in the 1.0 outline, so
+nothing changes at the pins:
+
+- The abstract and the pin order are those of 1.0. Sign-off rebuilds the
+  grade's LEF and pin table and holds them equal to the committed
+  ``views/pec.lef`` and ``views/pec_pins.csv``, and its ``frozen`` check
+  holds ports, pins, pin order and outline to the 1.0 database. Cells and
+  wiring are new, and the grid below M9 is that of the fast grade.
+- The six timing models of the grade are committed under ``top/views/``.
+  Their port arcs stay within 0.63 ps of the flat database at SS and FF (the
+  model check of ``make top-checks`` at 0c0c2d3). ``make top-views`` rebuilds
+  the GDS, netlist, SPEF and the grade's constraints under the 1.0 file
+  names.
+- Latency is 33 and 34 core cycles, as in 1.1, which is 23.4 and 24.1 ns.
+
+The SoC supplies both clocks edge-aligned as before, at the grade's
+frequencies. The DFE, radio timer and converter array keep their budgets in
+picoseconds (650, 450 and 370 ps), and the test ports and the resets get half
+the constrained core cycle, 353.8 ps. Every functional budget counts from the
+domain's mean clock arrival at the port registers, and the reset ports' bound
+ends one period after that arrival (``constraints/pec_top_func.sdc``). Shift
+keeps ``constraints/pec_shift.sdc``.
+
+.. list-table:: Mean clock arrival at the port registers, func (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (106 port registers)
+     - 211.2
+     - 161.8
+     - 136.0
+   * - clk_dfe (67 port registers)
+     - 214.9
+     - 159.7
+     - 129.3
+
+These are the means of the sign-off run of 0c0c2d3 (check ``clocks``). At
+SS the upper grade has 212.2 and 229.6 ps and the 1.0 block 220.2 and
+230.1 ps in their own sign-off runs. The SoC tree must therefore deliver
+clk_core to the grade's pins about 1 ps later at SS than to the upper grade's
+pins and about 9 ps later than to the 1.0 pins, and clk_dfe about 15 ps later
+than to either. In the same run every clk_core port register lies within
+8.3 ps of the mean at SS and 6.0 ps at FF, and every clk_dfe port register
+within 2.0 ps. In the trunk report (``runs/top/trunk_report.txt``) the input
+and output regions arrive at 235.2 to 238.5 ps and 234.6 to 236.3 ps at SS,
+and at 146.8 to 149.6 ps and 150.8 to 153.2 ps at FF, with the 5% late
+derate.
+
+.. list-table:: Port arcs of the top grade's timing models, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, worst over the ports
+     - SS
+     - FF
+   * - Stream setup / hold
+     - -52.2 / 118.8
+     - -48.9 / 80.8
+   * - tx_on setup / hold
+     - -31.1 / 108.6
+     - -39.0 / 80.5
+   * - Edge word clock-to-output, latest / earliest
+     - 387.2 / 342.8
+     - 232.7 / 194.8
+   * - s_axis_tready clock-to-output, latest / earliest
+     - 416.6 / 350.6
+     - 222.2 / 192.3
+
+These are the model side of the model check of ``make top-checks`` at
+0c0c2d3, timed as described for 1.0 above. Inside the block the edge word
+keeps 316.4 ps at SS for clock-to-output and the wire to the east pins
+(707.6 ps less the 370 ps budget and 21.2 ps of uncertainty). Its worst port
+path (``edge_code[47]``) leaves 134.1 ps of that as slack, and the reset
+ports' worst path has 155.7 ps, in the sign-off timing of 0c0c2d3
+(``runs/top/timing_func_SS_setup.txt``).
+
+The figures of the grade below are from its sign-off run with ``--record`` at
+commit 0c0c2d3 (``runs/top/signoff_excerpt.txt``, database 3801f3c3fd6f)
+and from ``make top-power-corners`` on the same database, with the activity
+and parasitics of that run. At TT it gives 80.3 mW, the figure of the run's
+``power`` check. The SRAM powers are the specification's, scaled with the
+clock (4.6 and 1.725 mW), so the power figures are estimates as in 1.0.
+
+.. list-table:: Top grade against the upper grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 upper grade
+     - 1.4 top grade
+   * - Worst setup at SS
+     - +18.1 ps
+     - +20.8 ps
+   * - Worst hold (func and shift, FF)
+     - +9.7 ps
+     - +9.1 ps
+   * - Static IR drop, worst rail
+     - 1.59%
+     - 1.67%
+   * - Cells placed
+     - 45,515
+     - 45,239
+   * - Power at the workload, SS, one copy (estimate)
+     - 63.2 mW
+     - 66.2 mW
+   * - Power at the workload, TT, one copy (estimate)
+     - 76.8 mW
+     - 80.3 mW
+   * - Power at the workload, FF, one copy (estimate)
+     - 95.7 mW
+     - 100.0 mW
+   * - Power at the workload, FF, four copies (estimate)
+     - 382.7 mW
+     - 400.1 mW
+
+Four copies of the top grade draw 264.7 mW at SS, 321.2 mW at TT and
+400.1 mW at FF, of which the SRAMs take 163.1, 200.2 and 241.3 mW. These are
+four times the unrounded figures of one copy (66.18, 80.30 and 100.03 mW).
+The IR drop of 1.67% is the block's share, as in 1.0, and the SoC's drop down
+to the M9 straps adds to it for each copy.

@@ -473,3 +473,128 @@ Rebuilding the releases
 ``make signoff`` now runs ``make signoff-upper`` (1.3) after the three earlier
 releases. ``make upper-gds`` alone builds the grade's database from the
 patched copy of the sources, and ``make upper-views`` its views.
+
+
+======================
+pec release notes, 1.4
+======================
+
+Release 1.4 is the top grade of 1.1: clk_core at 1413.12 MHz, constrained at
+707.6 ps (the generator's 707.654 ps rounded down), clk_dfe at 706.56 MHz,
+constrained at 1415.2 ps, and at least 4239.36 Mpulse/s. Function, latency in
+core cycles, ports, pins, pin order, outline and abstract are those of 1.1, so
+the SoC can place any of the grades.
+
+It is a new implementation of the 1.1 sources, with its own synthesis,
+placement, clock tree and routing and a setup ECO on the routed database
+(``top/``, ``runs/top.rst``). Releases 1.0 to 1.3 stay as they are.
+
+What changed
+============
+
+- The release adds ``top/`` (flow settings, parameters and the six timing
+  models in ``top/views/``), the constraints
+  ``constraints/pec_top_func.sdc`` and the sign-off configuration
+  ``signoff/pec_top.toml`` with the grade's locked limits. Its make targets
+  are the ``top-`` twins of the other grades' from ``scripts/grade.mk``
+  (``make top-gds``, ``make top-checks``, ``make signoff-top`` and so on).
+- Synthesis maps the patched sources against 707.6 ps, with the 80 ps margin
+  of 1.0 and 40 ps more on the narrow filter's cone, at high effort. At the
+  default effort it missed the period by 20 ps at its own layout estimate.
+- A setup ECO stage (``flow/eco_setup.tcl``) runs on the routed database in
+  the grade's hook after detailed routing, before fill. It repairs setup
+  against a target of 15 ps by sizing, Vt swap and buffering, routes again
+  only the nets that it changed, and keeps the routed DEF from before it.
+  ``make GRADE-stage-timing-pre-eco`` reads the stage table of that DEF with
+  sign-off's parasitics.
+- An attempt is routed when global routing leaves no overflow and every stage
+  is within 5% of the period (-35.4 ps), and it is judged on the routed stage
+  table after the setup ECO. Run A had no overflow and every stage positive
+  after global routing (worst +10.1 ps, phase C2 x mu), and every routed stage
+  was positive after the ECO (worst +20.8 ps, phase u x mu), so it closed at
+  the first attempt.
+- ``make GRADE-check-ir-grt`` runs the own IR check on the globally routed
+  database. For run A it read 2.02% on VDD and 1.80% on VSS.
+- The records of a grade (``make GRADE-records``) end with the worst setup
+  paths of the edge word outputs and of the reset ports.
+- ``make ci`` runs the three grades' steps side by side, each on 4 threads.
+- The power grid and the double spacing of the clock nets are those of the
+  fast grade. M9 is that of 1.0.
+- The grade's timing models are in ``top/views/``. The LEF abstract and the
+  pin order are those of ``views/``.
+
+Figures
+=======
+
+From the sign-off run of ``signoff/pec_top.toml`` recorded at commit 0c0c2d3
+(6_final.def sha256 3801f3c3fd6f) and the project's own checks on the same
+database (``make top-checks``, all passing). Sign-off gave SIGNOFF PASS with
+30 checks, in both modes at SS, TT and FF, at 707.6 ps
+(``runs/top/signoff_excerpt.txt``). The grade is held to the 1.0 outline,
+pins and abstract as 1.2 and 1.3 are. The routed database and its clock trunk
+are shown in ``runs/top/pec_top_routed.png`` and
+``runs/top/pec_top_clock_trunk.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Throughput, latency
+     - 4239.68 Mpulse/s (at least 4239.36), 34 core cycles (at most 34)
+   * - Setup slack, func SS
+     - +20.8 ps (phase u x mu), narrow filter +27.5 ps
+   * - Hold slack, every mode and corner
+     - +9.1 ps (func and shift FF)
+   * - Worst port paths, func SS
+     - edge word +134.1 ps, reset ports +155.7 ps
+   * - Static IR drop
+     - 1.67% (sign-off), 1.96% VDD and 1.75% VSS (own check)
+   * - Trunk taps, spread, insertion, skew
+     - 106.5 to 115.9 ps, 9.4 ps, 238.5 ps, 15.8 ps (SS)
+   * - Cells, cell area
+     - 43,411 synthesized (sign-off's count, 43,420 in the synthesis report
+       with the nine SRAMs), 45,239 placed, 7,055 um2
+   * - SLVT share
+     - 12.9% (11.3% in 1.3, limit 35%)
+   * - Utilization at the floorplan
+     - 0.561 against the bound of 0.57 (0.564 in 1.3)
+   * - Hold buffers from the flow's repair
+     - 511 (530 in 1.3)
+   * - Power at the workload, TT
+     - 80.3 mW, of which 50.1 mW in the SRAMs
+   * - Coverage, mutants
+     - 100% lines and branches, 29 of 30 and 20 of 20
+
+The narrow filter's figure is its row of the routed stage table (``make
+top-stage-timing-routed``). The eleven stages that start short in the budget
+lie between +20.8 and +125.3 ps there.
+
+What is open
+============
+
+- Only one attempt was made, because run A closed, so the grade's margin is
+  what one implementation gave, and no attempt tested the locked RTL's limit.
+  The levers were written down before run A, but the synthesis effort, which
+  gave most of the gain, was chosen after them and was not among them
+  (``runs/top.rst``).
+- No path was negative before the setup ECO, in run A or in a trial with a
+  40 ps target, so the ECO was seen to repair only paths below its target
+  and above zero.
+- The utilization at the floorplan leaves 0.009 below its bound.
+- The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
+  slot codes and latency to be agreed with the converter array and the DPD
+  alignment are open as in 1.0.
+
+Release run
+===========
+
+Release run: to be recorded.
+
+Rebuilding the releases
+=======================
+
+``make signoff`` now runs ``make signoff-top`` (1.4) after the four earlier
+releases. ``make top-gds`` alone builds the grade's database from the patched
+copy of the sources, setup ECO included, and ``make top-views`` its views.

@@ -1043,3 +1043,211 @@ corners loaded in the current mode and keeps the earliest mean arrival among
 them, which gives the tighter bound. The released fast grade file still reads
 those corners from the message that ``mean_clock_arrival`` gives when more
 than one corner is loaded.
+
+Top grade
+=========
+
+Release 1.4 runs the block at the clock generator's next half step,
+11.5 x 122.88 MHz, for carriers up to about 4.24 GHz, which covers band n77 up
+to its top at 4.2 GHz. Like 1.2 and 1.3 it is a new implementation of the 1.1
+sources in the 1.0 outline, with the 1.0 pins and abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Upper grade (1.3)
+     - Top grade (1.4)
+   * - clk_core
+     - 1351.68 MHz (739.8 ps)
+     - 1413.12 MHz (707.654 ps), constrained at 707.6 ps
+   * - clk_dfe
+     - 675.84 MHz (1479.6 ps)
+     - 706.56 MHz, constrained at 1415.2 ps
+   * - Setup uncertainty, clk_core and clk_dfe
+     - 22.2 ps and 44.4 ps
+     - 21.23 ps and 42.46 ps
+   * - Throughput, at least
+     - 4055.04 Mpulse/s
+     - 4239.36 Mpulse/s
+   * - Latency, even and odd sample
+     - 33 and 34 core cycles, 24.4 and 25.2 ns
+     - 33 and 34 core cycles, 23.4 and 24.1 ns
+   * - Functional port budget (test ports, resets)
+     - 369.9 ps
+     - 353.8 ps
+   * - SRAM power, 256x32 and 64x28
+     - 4.4 and 1.65 mW
+     - 4.6 and 1.725 mW
+
+The generator's period is 707.654 ps. The constraints, the limits and the
+grade's design description use 707.6 ps, the period rounded down to 0.1 ps,
+so the block is timed slightly faster than it runs. Rounded up to 707.7 ps,
+three pulses a cycle would give 4239.08 Mpulse/s, below the floor of
+4239.36 Mpulse/s that the bench's figure is held to. At 707.6 ps the bench
+measured 4239.68 Mpulse/s in the sign-off run of 0c0c2d3.
+
+The latency limit stays 34 core cycles, at most 34 x 707.6 ps = 24.1 ns. No
+stage can be added within it, and fewer iterations would cut the
+interpolation, so the speed has to come from mapping, placement, the clock
+tree and repair. The DFE, radio timer and converter array keep their budgets
+in picoseconds (650, 450 and 370 ps). Function, pipeline, memories, scan and
+the clock structure are those of 1.1.
+
+The grade's limits are in ``signoff/pec_top.limits.toml``. It is built in the
+flow variant ``top`` (``top/top.mk``, ``top/config.mk``) and signed off with
+``signoff/pec_top.toml``, which holds outline, pins and abstract to 1.0 as the
+upper grade's configuration does.
+
+Budget
+------
+
+Against the upper grade the period falls by 32.2 ps and the setup uncertainty
+by 0.97 ps, so every stage loses 31.2 ps. The budget is the upper grade's
+routed stage table, timed with sign-off's parasitics, less 31.2 ps. Eleven
+stages start short, by 76.9 ps in all (*pec design review*, section Release
+1.4 review). The last column is run A's routed table after the setup ECO.
+
+.. list-table:: Stage budget at 707.6 ps (worst slack into the stage, SS, ps)
+   :header-rows: 1
+
+   * - Stage
+     - 1.3 routed
+     - Budget
+     - Run A routed
+   * - coefficients
+     - +18.1
+     - -13.1
+     - +32.6
+   * - phase sum
+     - +20.0
+     - -11.2
+     - +47.5
+   * - amplitude
+     - +21.2
+     - -10.0
+     - +22.7
+   * - width product
+     - +22.0
+     - -9.2
+     - +28.0
+   * - center move
+     - +22.2
+     - -9.0
+     - +21.7
+   * - phase u
+     - +24.8
+     - -6.4
+     - +37.6
+   * - phase u x mu
+     - +25.0
+     - -6.2
+     - +20.8
+   * - phase C2 x mu
+     - +27.5
+     - -3.7
+     - +23.3
+   * - INL address
+     - +27.9
+     - -3.3
+     - +30.9
+   * - INL product
+     - +28.5
+     - -2.7
+     - +125.3
+   * - edge word with the narrow filter
+     - +29.1
+     - -2.1
+     - +27.5
+   * - width
+     - +68.7
+     - +37.5
+     - +58.9
+   * - INL position
+     - +47.2
+     - +16.0
+     - +43.7
+
+The two SRAM read stages keep about 395 ps, an estimate on the typical-only
+SRAM view. Each short stage was given its lever and expected gain before the
+first attempt (``runs/top.rst``):
+
+* mapping at the new period, for every short stage
+* SLVT on the amplitude Horner step and on u x mu
+* sizing of the adder from y to mu_out in the center move
+* the setup ECO on the unpack history fan-out into the coefficients, on
+  phase sum, on width product and on the mu_delay drivers into the INL
+  table pins
+* the narrow filter's own 40 ps synthesis margin at the new period
+
+Useful skew from the width stage was held in reserve for width product.
+
+Mapping at 707.6 ps must keep the synthesized netlist within the floorplan
+check's bound of 0.57 of the 1.0 core. The upper grade planned 0.564, which
+leaves about 90 um2 (1.2% of the netlist). The check reads the synthesized
+netlist, so only area recovered in synthesis counts there.
+
+The implementation is the upper grade's at the new period, with a setup ECO
+added:
+
+* Synthesis maps against 707.6 ps with the 80 ps margin of 1.0, and the
+  narrow filter's cone gets 40 ps more. It runs at high effort, because at
+  the default effort it missed 707.6 ps by 20 ps at its own layout estimate
+  (7,816 um2), and at high effort it met that estimate with 7,704 um2.
+* The power grid below M9 and the double spacing of the clock nets are those
+  of the fast grade. M9 is that of 1.0.
+* The reset ports' bound ends one period after the domain's mean clock
+  arrival, and the constraint file asks the timer for the corners of the
+  current mode, as in the upper grade.
+
+Counted as period less budget less uncertainty, the edge word keeps
+707.6 - 370 - 21.2 = 316.4 ps inside the block for clock-to-output and the
+wire to the east pins. The reset bound, counted in the same way, was expected
+to leave about 135 ps of slack.
+
+Setup ECO
+---------
+
+The flow of the earlier releases repairs hold on the routed database but not
+setup. The top grade adds a setup ECO stage (``flow/eco_setup.tcl``), which
+runs in the grade's hook after detailed routing and before fill:
+
+* The routed database is extracted with the platform's rules.
+* Setup is repaired against a target of 15 ps by sizing, Vt swap and
+  buffering. Cells that grew or are new are legalized with every other cell
+  locked.
+* Only the nets whose pins changed or moved are routed again, and the
+  database is extracted once more.
+
+The hold ECO of 1.0 then runs after fill as before. The 15 ps target covers
+the difference between the flow's extraction and sign-off's at SS. The routed
+DEF from before the ECO is kept, so that the stage table can be read with
+sign-off's parasitics on both sides of it.
+
+Routing rule
+------------
+
+In 1.2 and 1.3 every stage read about 5 to 25 ps worse after global routing
+than routed, so a table after global routing can neither pass nor fail a
+stage within that range. An attempt is therefore routed when global routing
+leaves no overflow and every stage, timed at SS with propagated clocks and
+the global routes' parasitics, is within 5% of the period (-35.4 ps). It is
+judged on the routed stage table with sign-off's parasitics after the setup
+ECO, and it closes when every stage is positive there. The placed table at
+ideal clocks and the table after global routing are kept beside it.
+
+Three well-founded attempts, each from a cause read in the paths, decide a
+no-go. A no-go still signs off the best routed attempt, lists the miss in
+``signoff/pending`` with sign-off's worst slack and the stages that limit it,
+and builds the views from that database. It also names the RTL change that
+would close those stages within 34 cycles. The SRAM read stages' spare time
+reaches only the stages right after a read (width product and INL product,
+11.9 ps of the 76.9 ps), because the SRAMs register their address inside. The
+rest needs a change in the coefficient and Horner stages themselves, such as
+carrying a product in carry-save form across its stage boundary.
+
+Run A closed at the first attempt. Global routing left no overflow and every
+stage positive (worst +10.1 ps, phase C2 x mu), and after routing and the
+setup ECO every stage was positive (worst +20.8 ps, phase u x mu), so no
+second attempt was made. Sign-off of that database gave SIGNOFF PASS in the
+sign-off run of 0c0c2d3.

@@ -19,8 +19,9 @@ signed off, although every target of the specification is met (see *pec
 release notes*, section What is open of release 1.1).
 
 The figures below are from the sign-off run recorded for each database
-(1.0 at commit 491841d, 1.1 at c307a34, 1.2 at 42c7f23, 1.3 at 528911b) and
-the project's own checks on the same database, unless another run is named.
+(1.0 at commit 491841d, 1.1 at c307a34, 1.2 at 42c7f23, 1.3 at 528911b, 1.4
+at 0c0c2d3) and the project's own checks on the same database, unless another
+run is named.
 
 
 Proofs
@@ -69,9 +70,13 @@ proof against the RTL covers every output and every SRAM input.
      - the patched RTL (439 points in 65 s)
      - ``make upper-equivalence``, in ``make upper-checks``
      - ``runs/upper.rst``
-   * - 1.2 and 1.3 placed
+   * - 1.4 routed, after the setup ECO
+     - the patched RTL (439 points in 71 s)
+     - ``make top-equivalence``, in ``make top-checks``
+     - database of 0c0c2d3
+   * - 1.2, 1.3 and 1.4 placed
      - the patched RTL
-     - ``make fast-ci``, ``make upper-ci``, in every CI run
+     - ``make fast-ci``, ``make upper-ci``, ``make top-ci``, in every CI run
      -
 
 Sign-off's ``equiv`` check, which compares the routed netlist with the
@@ -103,17 +108,22 @@ cycles:
      - 528911b
      - 1,245 of 25,147
      - ``runs/upper/signoff_excerpt.txt``
+   * - 1.4
+     - 0c0c2d3
+     - 1,253 of 25,147
+     - ``runs/top/signoff_excerpt.txt``
 
-The 1.3 record reads::
+The 1.4 record reads::
 
-    note: not a full proof: 1245 of 25147 compare points rest on 20000 random cycles
+    note: not a full proof: 1253 of 25147 compare points rest on 20000 random cycles
 
 In 1.0, 1.1 and 1.2 these points lie in the Horner stages, the phase step
 outputs, the width map products, the edge word and the Farrow coefficients
-(``runs/equivalence_proofs.rst`` breaks down the 1.0 points). The 1.3 record
-names three phase step outputs (``mu_out``) and does not list the other
-1,242. Because the project's own proofs cover every output and SRAM input,
-the function of the routed netlists rests on no random cycles. What stays
+(``runs/equivalence_proofs.rst`` breaks down the 1.0 points). The 1.3 and
+1.4 records name three phase step outputs (``mu_out``) and do not list the
+other 1,242 and 1,250. Because the project's own proofs cover every output
+and SRAM input, the function of the routed netlists rests on no random
+cycles. What stays
 unproved is the one-to-one match of those registers with the RTL's.
 
 
@@ -123,9 +133,10 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic. Its
 default draw is caught 29 of 30 and 20 of 20 in every release. The survivor
 is an inverted test enable on lane 1's clock gate, which changes no port in
-either mode. ``make check-clock-gates``, a bench of its own that watches each
-gated clock against its enable and scan_en, fails on that mutant, but
-sign-off cannot build that bench against its mutated netlist.
+either mode. In the 1.4 record it is survivor 14, the test enable at pin SE
+of ``u_gate_lane1.u_icg``. ``make check-clock-gates``, a bench of its own
+that watches each gated clock against its enable and scan_en, fails on that
+mutant, but sign-off cannot build that bench against its mutated netlist.
 
 The draws with ``--seed 2`` and ``--seed 3`` left survivors in 1.0 logic
 (``runs/mutants_seeds.rst``). An extra bench (``tests/pec_extra_tb.sv``, run
@@ -163,6 +174,9 @@ What the tests do not reach
 - The 1.1 trunk comparison found the output region's clock insertion 1.1 ps
   later at SS than in 1.0, where a frozen tree should move less than 1 ps.
   The miss stands in ``signoff/pending`` (``runs/eco1.rst``).
+- No path was negative before the 1.4 setup ECO, in run A or in the trial
+  with a 40 ps target (``runs/top.rst``), so the ECO was seen to repair only
+  paths below its target and above zero.
 
 
 Margins
@@ -175,12 +189,17 @@ both. Through the 1.1 patch the setup slack is +20.7 ps at SS.
 In the fast grade the reset bound counts from the mean clock arrival, as its
 port budget does. The worst setup is +13.7 ps in lane 2's amplitude stage and
 the worst hold +9.8 ps. In the upper grade the worst setup is +18.1 ps (unpack
-history to the amplitude C1 coefficient) and the worst hold +9.7 ps.
+history to the amplitude C1 coefficient) and the worst hold +9.7 ps. In the
+top grade the worst setup is +20.8 ps (lane 1's second phase step, mu delay
+into u x mu) and the worst hold +9.1 ps.
 
-Only one implementation of each grade was made, because the first was a go,
-so each grade's margin is what one implementation gave. The upper grade's
-stage budget and levers were written down after its first attempt, not before
-(``runs/upper.rst``).
+Only one implementation of each grade was made, because the first attempt
+went through (a go in 1.2 and 1.3, closed at run A in 1.4), so each grade's
+margin is what one implementation gave. The upper grade's stage budget and
+levers were written down after its first attempt, not before
+(``runs/upper.rst``). The top grade's were written down before run
+A, but the synthesis effort, which gave most of its gain, was chosen after
+them (``runs/top.rst``).
 
 The 1.2 constraint file reads the loaded corners from the text of the
 message with which the clock arrival procedure refuses several corners. A
@@ -196,7 +215,10 @@ typical-only Liberty with a 10% derate and the specification's SRAM powers.
 The SRAMs have no layout in the GDS, because the kit ships none, so DRC and
 LVS treat them as their LEF pins. Power at SS and FF is our own estimate
 (``make power-corners``, ``make fast-power-corners``, ``make
-upper-power-corners``). Sign-off judges power at TT.
+upper-power-corners``, ``make top-power-corners``). Sign-off judges power at
+TT. The top grade's SRAM read stages keep about 395 ps at SS in run A's
+routed table, which rests on the same typical-only views and is an estimate
+too.
 
 
 Latency
@@ -204,8 +226,8 @@ Latency
 
 At ITERATIONS = 3 the edge word leaves 33 core cycles (even sample) and 34
 (odd sample) after launch, within the specification's 34, in every release.
-That is 25.6 and 26.4 ns in the fast grade and 24.4 and 25.2 ns in the upper
-grade. Two stages were removed after RTL freeze to reach it (commit 6d7c55e,
+That is 25.6 and 26.4 ns in the fast grade, 24.4 and 25.2 ns in the upper
+grade and 23.4 and 24.1 ns in the top grade. Two stages were removed after RTL freeze to reach it (commit 6d7c55e,
 ``runs/latency_pass.rst``).
 
 
@@ -220,10 +242,11 @@ and the count is no longer a miss.
 The synthesized counts in the README and the release notes are sign-off's
 (``synth_cells``). In every release they are nine lower than the synthesis
 report's: 43,361 against 43,370 for 1.0, 44,611 against 44,620 for 1.1's
-resynthesis, 43,655 against 43,664 for 1.2 and 43,725 against 43,734 for 1.3
-(``runs/latency_pass.rst``, ``runs/fast.rst``, ``runs/upper.rst``). Nine is
+resynthesis, 43,655 against 43,664 for 1.2, 43,725 against 43,734 for 1.3
+and 43,411 against 43,420 for 1.4 (``runs/latency_pass.rst``,
+``runs/fast.rst``, ``runs/upper.rst``, ``runs/top.rst``). Nine is
 the number of SRAM macros, which the synthesis report counts among its cells
 (the 1.0 netlist of ``make synth`` holds 43,370 instances, nine of them
 SRAMs), so sign-off's figure counts the standard cells alone.
 Sign-off's ``size`` check counts fewer still, because it leaves buffers and
-ties aside (43,702 in the 1.3 record).
+ties aside (43,702 in the 1.3 record, 43,295 in the 1.4 record).

@@ -14,11 +14,12 @@ The abstract, the six timing models and the pin order are also committed under
 ``views/``, so that an integrator can take them without running the flow. The
 constraints are those of ``constraints/``.
 
-Releases 1.1, 1.2 and 1.3 keep the 1.0 abstract and pin order, and sign-off
-holds the LEF and pin table built from their databases equal to the files in
+Releases 1.1 to 1.4 keep the 1.0 abstract and pin order, and sign-off holds
+the LEF and pin table built from their databases equal to the files in
 ``views/``. Only their timing models differ. They are committed under
-``eco/views/`` (``make eco-views``), ``fast/views/`` (``make fast-views``) and
-``upper/views/`` (``make upper-views``). The fast grade's views carry its own
+``eco/views/`` (``make eco-views``), ``fast/views/`` (``make fast-views``),
+``upper/views/`` (``make upper-views``) and ``top/views/`` (``make
+top-views``). The fast grade's views carry its own
 constraints under the 1.0 file names (``pec_func.sdc`` is a copy of
 ``constraints/pec_fast_func.sdc``), so its Liberty models are timed at
 775.0 ps.
@@ -34,6 +35,15 @@ into ``upper/views/`` only when all of them pass. A ``[[rebuilt]]`` entry in
 to the one just built. In the sign-off run of 528911b all eight agreed
 (``rebuilt``, 8 of 8), and the model check of ``make upper-checks`` on the
 same database found the models within 0.49 ps of the flat block.
+
+The top grade's views are made in the same way from its routed database, the
+one after the setup ECO, into ``build/top/views/``, with
+``constraints/pec_top_func.sdc`` as ``pec_func.sdc``, so its Liberty models
+are timed at 707.6 ps. ``make top-views-commit`` copies the six models into
+``top/views/``, and ``signoff/pec_top.toml`` holds the two 1.0 files and the
+six models to the ones just built. In the sign-off run of 0c0c2d3 all eight
+agreed (``rebuilt``, 8 of 8), and the model check of ``make top-checks`` on
+the same database found the models within 0.63 ps of the flat block.
 
 
 Views
