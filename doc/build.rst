@@ -209,30 +209,36 @@ serial make's copy (``runs/parallel_src.txt``).
 
 The grades' steps run side by side (``grades-ci``), and each grade's own
 steps stay in order. With the three grades, each flow, synthesis and
-sign-off run has 4 threads, so that together they stay within 15 cores.
-Before the top grade, the two grades ran each flow on 6 threads and each
-sign-off run on 4, and a whole ``make ci`` in a fresh clone with an empty
-HOME at commit 35c93ad took 781 s (13 min 1 s) on a 15-core machine:
+sign-off run has 4 threads, so that together they stay within 15 cores. A
+whole ``make ci`` in a fresh clone with an empty HOME at commit 1604d7c took
+831 s (13 min 51 s) on a 15-core machine, within the 20 minutes that CI
+allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Part of ``make ci``
-     - Time
+     - Time at 1604d7c
+   * - 1.0 function checks
+     - 76 s
    * - 1.1 function checks
-     - 170 s
+     - 172 s
    * - survivors
      - 24 s
    * - parallel-make check
      - 13 s
-   * - both speed grades, side by side
-     - 259 s
+   * - 1.0 placement, placed checks, faults, equivalence, early sign-off,
+       floorplan
+     - 222 s
+   * - three speed grades, side by side
+     - 321 s
    * - whole run
-     - 781 s
+     - 831 s
 
-With the grades' steps one after the other, a fresh ``make ci`` took
-1,099 s at 9818f56. Nothing was moved from ``make ci`` to ``make signoff``.
+Before the top grade, with two grades on 6 flow threads each, the whole run
+took 781 s at 35c93ad, and 1,099 s at 9818f56 with the grades one after the
+other. Nothing was moved from ``make ci`` to ``make signoff``.
 
 Release run
 ===========
