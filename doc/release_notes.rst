@@ -590,7 +590,16 @@ What is open
 Release run
 ===========
 
-Release run: to be recorded.
+Release v1.4 is commit bde16fb. ``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone of it, with an empty build folder and the lock beside it, took
+112 min 43 s on 15 cores (flow on eight threads, sign-off on twelve). The 1.0,
+1.1, 1.2, 1.3 and 1.4 databases came out identical to the recorded ones
+(9a59d71a9cfe, 8d4973617370, 365d7d76a25e, 6f6f7a8488fe, 3801f3c3fd6f). The
+five sign-offs gave SIGNOFF PASS (30, 31, 31, 31 and 31 checks), and every own
+check passed but the 1.1 trunk comparison listed in ``signoff/pending``, so the
+run ended with exit status 2 (``runs/release14_excerpt.txt``). ``signoff-top``
+passed in full. The figures above come from the sign-off run with
+``--record`` at 0c0c2d3, and the release run gave the same database.
 
 Rebuilding the releases
 =======================

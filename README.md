@@ -22,8 +22,9 @@ The picture shows the routed 1.0 database (9a59d71a9cfe, `make records`). The
 
 Every figure in this README comes from the sign-off run recorded with `--record` for each database and the
 project's own checks on it: 1.0 at commit 491841d, 1.1 at c307a34, 1.2 at 42c7f23, 1.3 at 528911b and 1.4
-at 0c0c2d3. Each release commit up to 1.3 was built again by a release run, which gave the same database and
-SIGNOFF PASS. The release run of 1.4 is still to be made.
+at 0c0c2d3. Each release commit was built again by a release run, which gave the same database and SIGNOFF
+PASS. The last, of v1.4 (commit bde16fb), rebuilt all five databases bit for bit in 112 min 43 s on 15 cores
+and failed only the listed 1.1 trunk comparison ([excerpt](runs/release14_excerpt.txt)).
 
 | Release | Release commit | Routed database (6_final.def sha256) | Sign-off | Open |
 |---|---|---|---|---|
@@ -31,7 +32,7 @@ SIGNOFF PASS. The release run of 1.4 is still to be made.
 | 1.1, ECO on 1.0 | v1.1, 5db64f5 | 8d4973617370 (`make eco`) | [SIGNOFF PASS](runs/eco1_signoff_excerpt.txt), own trunk comparison fails | output region insertion +1.1 ps against 1.0 where the own check allows less than 1 ps (`signoff/pending`), so not fully signed off |
 | 1.2, fast grade | v1.2, 3fa21ed | 365d7d76a25e (`make fast-gds`) | [SIGNOFF PASS](runs/fast/signoff_excerpt.txt), every own check passes | signed off |
 | 1.3, upper grade | v1.3, 35c93ad | 6f6f7a8488fe (`make upper-gds`) | [SIGNOFF PASS](runs/upper/signoff_excerpt.txt), every own check passes | signed off, with floorplan utilization only 0.006 below its bound |
-| 1.4, top grade | release run to be made | 3801f3c3fd6f (`make top-gds`) | [SIGNOFF PASS](runs/top/signoff_excerpt.txt), every own check passes | signed off at 0c0c2d3; closed at the first attempt ([run record](runs/top.rst)) |
+| 1.4, top grade | v1.4, bde16fb | 3801f3c3fd6f (`make top-gds`) | [SIGNOFF PASS](runs/top/signoff_excerpt.txt), every own check passes | signed off at 0c0c2d3; closed at the first attempt ([run record](runs/top.rst)) |
 
 Open in every release (details in the [verification notes](doc/verification.rst)):
 
