@@ -19,17 +19,20 @@ SYNTH_MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_64x28,$(ASAP7_LIB_D
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* FAx1_ASAP7*
 
 # The top grade's netlist at medium effort missed 707.6 ps by 20 ps at the layout estimate (FLOW-040, FLOW-044)
-# and took 7,816 um2. At high effort it met the estimate with 7,704 um2, inside the floorplan bound.
-SYNTH_HIGH_EFFORT := tools/synth_top.tcl
+# and took 7,816 um2. At high effort it met the estimate with 7,704 um2, inside the floorplan bound. The grades
+# from the peak grade on read the common file tools/synth_grade.tcl and map at high effort too; the released
+# grades keep their efforts, so that they rebuild unchanged.
+SYNTH_HIGH_EFFORT := tools/synth_top.tcl tools/synth_grade.tcl
 SYNTH_EFFORT ?= $(if $(filter $(SYNTH_HIGH_EFFORT),$(SYNTH_EXTRA)),high,medium)
 # Extra setup uncertainty on clk_core in synthesis only, in ps (see synth.tcl).
 SYNTH_MARGIN_PS ?= 80
 SYNTH_THREADS ?= 8
-SYNTH_SETTINGS = effort $(SYNTH_EFFORT); margin $(SYNTH_MARGIN_PS); vts $(SYNTH_VTS); dont_use $(SYNTH_DONT_USE); parameters $(SYNTH_PARAMETERS)
+SYNTH_SETTINGS = effort $(SYNTH_EFFORT); margin $(SYNTH_MARGIN_PS); vts $(SYNTH_VTS); dont_use $(SYNTH_DONT_USE); parameters $(SYNTH_PARAMETERS)$(if $(SYNTH_UNCERTAINTY_PS),; uncertainty $(SYNTH_UNCERTAINTY_PS))
 
 SYNTH_RUN = SYNTH_TOP='$(TOP)' SYNTH_SOURCES='$(RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' \
   SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_MARGIN_PS='$(SYNTH_MARGIN_PS)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+  SYNTH_UNCERTAINTY_PS='$(SYNTH_UNCERTAINTY_PS)' \
   gatesyn tools/synth.tcl
 
 # LAYOUT (laypnr under ORFS)
