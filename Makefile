@@ -23,6 +23,9 @@ MACRO_MODELS ?= $(wildcard rtl/models/*.sv)
 
 # SYNTH_EXTRA names a file of further synthesis constraints, such as the fast grade's.
 SYNTH_EXTRA ?=
+# FUNC_SDC_PARTS names the files that the functional constraints read from their folder, such as the grades'
+# common part.
+FUNC_SDC_PARTS ?=
 
 # ITERATIONS=N synthesizes with that parameter in place of the RTL's default, for trials into their own folder.
 ITERATIONS ?=
@@ -58,7 +61,7 @@ FORCE:
 synth: $(SYNTH_DIR)/pec.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA),$(SYNTH_SETTINGS))
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_PARTS) tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA),$(SYNTH_SETTINGS))
 
 $(SYNTH_DIR)/pec.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -194,7 +197,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
-	for release in signoff-base signoff-eco signoff-fast signoff-upper signoff-top; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	for release in signoff-base signoff-eco signoff-fast signoff-upper signoff-top signoff-peak; do $(MAKE) --no-print-directory $$release || status=1; done; \
 	exit $$status
 
 signoff-base: $(STAGE_DIR)/gds.done views
@@ -257,3 +260,4 @@ include scripts/grade.mk
 include fast/fast.mk
 include upper/upper.mk
 include top/top.mk
+include peak/peak.mk

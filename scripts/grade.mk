@@ -13,6 +13,9 @@
 #   name                 the flow variant and build folder; another name keeps a trial apart
 #   threads              the layout flow's thread count
 #   flow_args            further flow settings, for a trial under another name
+#   synth_extra          the grade's further synthesis constraints, tools/synth_GRADE.tcl by default
+#   uncertainty_ps       clk_core's setup uncertainty, for a grade whose synth_extra is the common file
+#   sdc_parts            the files that the grade's functional constraints read from their folder
 # and keeps in its own folder the flow configuration (GRADE/config.mk), the committed timing models
 # (GRADE/views), and beside it constraints/pec_GRADE_func.sdc, tools/synth_GRADE.tcl and signoff/pec_GRADE.toml.
 # Every target below is GRADE-TARGET, for example make fast-gds or make upper-checks.
@@ -34,8 +37,8 @@ grade_checks = $(call grade_dir,$(1))/checks
 # The 1.0 rules, with the grade's description, folders, constraints and flow configuration.
 grade_make = $(MAKE) --no-print-directory DESIGN_JSON=$(call grade_design,$(1)) \
   MACRO_MODELS="$(addprefix $(ECO_SRC)/,$(wildcard rtl/models/*.sv))" \
-  SYNTH_DIR=$(call grade_dir,$(1))/synth SYNTH_MARGIN_PS=$($(1).synth_margin_ps) SYNTH_EXTRA=tools/synth_$(1).tcl \
-  FUNC_SDC=$(call grade_func_sdc,$(1)) SDC_FILES="$(call grade_sdc_files,$(1))" \
+  SYNTH_DIR=$(call grade_dir,$(1))/synth SYNTH_MARGIN_PS=$($(1).synth_margin_ps) SYNTH_EXTRA=$($(1).synth_extra) \
+  SYNTH_UNCERTAINTY_PS=$($(1).uncertainty_ps) FUNC_SDC=$(call grade_func_sdc,$(1)) FUNC_SDC_PARTS="$($(1).sdc_parts)" SDC_FILES="$(call grade_sdc_files,$(1))" \
   STAGE_DIR=$(call grade_dir,$(1))/stages \
   FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk FLOW_VARIANT=$($(1).name) NUM_CORES=$($(1).threads) \
   $($(1).flow_args)" \
@@ -60,7 +63,7 @@ GRADE_STAGES := synth floorplan place cts global-route route finish gds stage-ti
 # globally routed database by the flow's own tool, the only one that reads it. The table is the trial's go
 # or no-go (doc/design_review.rst, U1).
 grade_grt_timing = mkdir -p $(call grade_dir,$(1)) && source $(call grade_dir,$(1))/ci/flow.sh && \
-  STAGE_CONES=1 STAGE_DB=$(call grade_results,$(1))/5_1_grt.odb STAGE_SDC=$(call grade_func_sdc,$(1)) \
+  STAGE_CONES=1 STAGE_DB=$(call grade_results,$(1))/5_1_grt.odb STAGE_SDC=$(call grade_sdc_dir,$(1))/pec_func.sdc \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(OPENROAD_EXE) -threads 4 -exit scripts/stage_timing.tcl > $(call grade_dir,$(1))/stage_timing_grt.log 2>&1 \
   || { tail -20 $(call grade_dir,$(1))/stage_timing_grt.log; exit 1; }; \
@@ -103,6 +106,9 @@ GRADES += $(1)
 $(1).name ?= $(1)
 $(1).threads ?= 8
 $(1).flow_args ?=
+$(1).synth_extra ?= tools/synth_$(1).tcl
+$(1).uncertainty_ps ?=
+$(1).sdc_parts ?=
 endef
 
 define grade_targets
@@ -123,10 +129,10 @@ $(call grade_design,$(1)): $(ECO_SRC)/applied scripts/grade.mk $(1)/$(1).mk
 .PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed stage-timing-pre-eco check-ir-grt views check-abstract views-commit \
   checks $(GRADE_CHECKS) records power-corners ci ci-function) signoff-$(1)
 
-$(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1))
+$(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1)) $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_make,$(1)) $$(patsubst $(1)-%,%,$$@)
 
-$(1)-stage-timing-grt: $(call grade_design,$(1))
+$(1)-stage-timing-grt: $(call grade_design,$(1)) $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_make,$(1)) global-route $(call grade_dir,$(1))/ci/flow.sh
 	$$(call grade_grt_timing,$(1))
 
@@ -144,7 +150,7 @@ $(1)-stage-timing-pre-eco: $(call grade_sdc_dir,$(1))/pec_func.sdc
 # The grade's function checks at its period, its flow through placement with the placed-database checks, the
 # equivalence of its placed netlist with the patched RTL, and early sign-off on its placed DEF. The steps run
 # in order even under make -j, because the equivalence reads the netlist that the placed checks write.
-$(1)-ci: $(1)-ci-function
+$(1)-ci: $(1)-ci-function $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_make,$(1)) -j 1 CI_CONFIG=signoff/pec_$(1).toml CI_EARLY_OUT=$(call grade_dir,$(1))/signoff_early_ci \
 	  ci-place ci-checks ci-equivalence ci-early
 
@@ -155,12 +161,17 @@ $(1)-ci-function: $(call grade_design,$(1))
 	  --out $(call grade_dir,$(1))/signoff_ci 2>&1 | tee $(call grade_dir,$(1))/ci/function.log
 	@$$(call signoff_verdict,$(call grade_dir,$(1))/ci/function.log)
 
+# THE FLOW'S CONSTRAINTS
+# The grade's functional constraints with the files that they read written into them (scripts/sdc_flatten.py),
+# under the 1.0 name. The layout flow, the views and the records read this file; a grade whose constraints read
+# no file gets a plain copy.
+$(call grade_sdc_dir,$(1))/pec_func.sdc: $(call grade_func_sdc,$(1)) $($(1).sdc_parts) scripts/sdc_flatten.py
+	mkdir -p $$(@D)
+	python3 scripts/sdc_flatten.py $$< $$@
+
 # HAND-OFF VIEWS
 # Built by the rules of scripts/views.mk from the grade's routed database. Its abstract and pin table must
 # equal the committed 1.0 files, and its timing models are committed under GRADE/views.
-$(call grade_sdc_dir,$(1))/pec_func.sdc: $(call grade_func_sdc,$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
 
 $(call grade_sdc_dir,$(1))/pec_shift.sdc: constraints/pec_shift.sdc
 	mkdir -p $$(@D)
