@@ -261,3 +261,4 @@ include fast/fast.mk
 include upper/upper.mk
 include top/top.mk
 include peak/peak.mk
+include probe/probe.mk

@@ -69,13 +69,14 @@ ci-parallel-src:
 	$(MAKE) --no-print-directory check-parallel-src check-parallel-src-fault
 
 # SPEED GRADES
-# The three grades' steps run side by side, each flow, synthesis and sign-off run on 4 threads, so that together
-# they stay within the machine's 15 cores. All need the patched copy, which makes side by side build safely.
-# The output of each grade is kept together.
-GRADES_CI_THREADS := 4
+# The four grades' steps run side by side, each flow, synthesis, sign-off and equivalence run on 3 threads (equivalence takes CI_THREADS), so
+# that together they stay within the machine's 15 cores. All need the patched copy, which makes side by side
+# build safely. The output of each grade is kept together.
+GRADES_CI_THREADS := 3
 grades-ci:
 	$(MAKE) --no-print-directory -j $(words $(GRADES)) --output-sync=recurse $(addsuffix -ci,$(GRADES)) \
-	  $(addsuffix .threads=$(GRADES_CI_THREADS),$(GRADES)) SYNTH_THREADS=$(GRADES_CI_THREADS) CI_THREADS=4
+	  $(addsuffix .threads=$(GRADES_CI_THREADS),$(GRADES)) SYNTH_THREADS=$(GRADES_CI_THREADS) \
+	  CI_THREADS=$(GRADES_CI_THREADS)
 
 # PLACEMENT
 

@@ -13,6 +13,7 @@
 #   name                 the flow variant and build folder; another name keeps a trial apart
 #   threads              the layout flow's thread count
 #   flow_args            further flow settings, for a trial under another name
+#   config               the flow configuration, GRADE/config.mk by default
 #   synth_extra          the grade's further synthesis constraints, tools/synth_GRADE.tcl by default
 #   uncertainty_ps       clk_core's setup uncertainty, for a grade whose synth_extra is the common file
 #   sdc_parts            the files that the grade's functional constraints read from their folder
@@ -40,9 +41,9 @@ grade_make = $(MAKE) --no-print-directory DESIGN_JSON=$(call grade_design,$(1)) 
   SYNTH_DIR=$(call grade_dir,$(1))/synth SYNTH_MARGIN_PS=$($(1).synth_margin_ps) SYNTH_EXTRA=$($(1).synth_extra) \
   SYNTH_UNCERTAINTY_PS=$($(1).uncertainty_ps) FUNC_SDC=$(call grade_func_sdc,$(1)) FUNC_SDC_PARTS="$($(1).sdc_parts)" SDC_FILES="$(call grade_sdc_files,$(1))" \
   STAGE_DIR=$(call grade_dir,$(1))/stages \
-  FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk FLOW_VARIANT=$($(1).name) NUM_CORES=$($(1).threads) \
+  FLOW_ARGS="DESIGN_CONFIG=$(CURDIR)/$($(1).config) FLOW_VARIANT=$($(1).name) NUM_CORES=$($(1).threads) \
   $($(1).flow_args)" \
-  LAYOUT_DIRS="flow $(1)" CI_DIR=$(call grade_dir,$(1))/ci PLACED_DEF=$(call grade_results,$(1))/3_place.odb.def \
+  LAYOUT_DIRS="flow $(patsubst %/,%,$(dir $($(1).config)))" CI_DIR=$(call grade_dir,$(1))/ci PLACED_DEF=$(call grade_results,$(1))/3_place.odb.def \
   PLACED_NETLIST=$(call grade_dir,$(1))/ci/placed.v FINAL_DEF=$(call grade_results,$(1))/6_final.def \
   STAGE_CONES=1 STAGE_TIMING_OUT=$(call grade_dir,$(1))/stage_timing.txt
 
@@ -98,12 +99,16 @@ GRADE_CHECKS := check-latency check-reset-x check-clock-gates check-scan-shift c
   check-floorplan-final trunk-report check-abstract check-views check-models equivalence
 
 # A grade's file calls $(call grade,NAME) last, once its parameters are set: the defaults first, then the
-# targets, whose names and folders follow the defaults.
-grade = $(eval $(call grade_defaults,$(1)))$(eval $(call grade_targets,$(1)))
+# targets, whose names and folders follow the defaults. A probe (probe/probe.mk) is set up the same way with
+# $(call grade_probe,NAME) and gets only the flow's targets: it is not in GRADES, has no sign-off, views, own
+# checks or CI, and its stage tables come from its own file.
+grade = $(eval GRADES += $(1))$(eval $(call grade_defaults,$(1)))$(eval $(call grade_flow_targets,$(1)))$(eval \
+  $(call grade_targets,$(1)))
+grade_probe = $(eval $(call grade_defaults,$(1)))$(eval $(call grade_flow_targets,$(1)))
 
 define grade_defaults
-GRADES += $(1)
 $(1).name ?= $(1)
+$(1).config ?= $(1)/config.mk
 $(1).threads ?= 8
 $(1).flow_args ?=
 $(1).synth_extra ?= tools/synth_$(1).tcl
@@ -111,7 +116,7 @@ $(1).uncertainty_ps ?=
 $(1).sdc_parts ?=
 endef
 
-define grade_targets
+define grade_flow_targets
 # DESIGN DESCRIPTION
 # The grade's description stands beside the copy's, because the project's checks find the copy's SRAM models
 # and test cells beside the description that they are given. It is written under another name and renamed into
@@ -121,13 +126,12 @@ $(call grade_design,$(1)): $(ECO_SRC)/applied scripts/grade.mk $(1)/$(1).mk
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  periods = {"clk_core": float(sys.argv[4]), "clk_dfe": float(sys.argv[5])}; \
 	  [c.update(period_ns=periods[c["port"]], target_ns=periods[c["port"]]) for c in d["clocks"] if c["port"] in periods]; \
-	  d["flow"] = {"config": sys.argv[3] + "/config.mk", "sdc": sys.argv[6:]}; \
+	  d["flow"] = {"config": sys.argv[3], "sdc": sys.argv[6:]}; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2); open(sys.argv[2], "a").write("\n")' \
-	  $$(ECO_DESIGN) $$$$tmp $(1) $($(1).core_ns) $($(1).dfe_ns) $(call grade_sdc_files,$(1)); \
+	  $$(ECO_DESIGN) $$$$tmp $($(1).config) $($(1).core_ns) $($(1).dfe_ns) $(call grade_sdc_files,$(1)); \
 	mv $$$$tmp $$@
 
-.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt stage-timing-routed stage-timing-pre-eco check-ir-grt views check-abstract views-commit \
-  checks $(GRADE_CHECKS) records power-corners ci ci-function) signoff-$(1)
+.PHONY: $(addprefix $(1)-,$(GRADE_STAGES) stage-timing-grt)
 
 $(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1)) $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_make,$(1)) $$(patsubst $(1)-%,%,$$@)
@@ -135,6 +139,20 @@ $(addprefix $(1)-,$(GRADE_STAGES)): $(call grade_design,$(1)) $(call grade_sdc_d
 $(1)-stage-timing-grt: $(call grade_design,$(1)) $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_make,$(1)) global-route $(call grade_dir,$(1))/ci/flow.sh
 	$$(call grade_grt_timing,$(1))
+
+# THE FLOW'S CONSTRAINTS
+# The grade's functional constraints with the files that they read written into them (scripts/sdc_flatten.py),
+# under the 1.0 name. The layout flow, the views and the records read this file; a grade whose constraints read
+# no file gets a plain copy.
+$(call grade_sdc_dir,$(1))/pec_func.sdc: $(call grade_func_sdc,$(1)) $($(1).sdc_parts) scripts/sdc_flatten.py
+	mkdir -p $$(@D)
+	python3 scripts/sdc_flatten.py $$< $$@
+
+endef
+
+define grade_targets
+.PHONY: $(addprefix $(1)-,stage-timing-routed stage-timing-pre-eco check-ir-grt views check-abstract views-commit \
+  checks $(GRADE_CHECKS) records power-corners ci ci-function) signoff-$(1)
 
 $(1)-stage-timing-routed: $(call grade_sdc_dir,$(1))/pec_func.sdc
 	$$(call grade_routed_timing,$(1),$(call grade_results,$(1))/6_final.def,$(call grade_signoff,$(1)),stage_timing_routed)
@@ -160,14 +178,6 @@ $(1)-ci-function: $(call grade_design,$(1))
 	signoff run signoff/pec_$(1).toml -j $$(CI_THREADS) --only lock,design,bench \
 	  --out $(call grade_dir,$(1))/signoff_ci 2>&1 | tee $(call grade_dir,$(1))/ci/function.log
 	@$$(call signoff_verdict,$(call grade_dir,$(1))/ci/function.log)
-
-# THE FLOW'S CONSTRAINTS
-# The grade's functional constraints with the files that they read written into them (scripts/sdc_flatten.py),
-# under the 1.0 name. The layout flow, the views and the records read this file; a grade whose constraints read
-# no file gets a plain copy.
-$(call grade_sdc_dir,$(1))/pec_func.sdc: $(call grade_func_sdc,$(1)) $($(1).sdc_parts) scripts/sdc_flatten.py
-	mkdir -p $$(@D)
-	python3 scripts/sdc_flatten.py $$< $$@
 
 # HAND-OFF VIEWS
 # Built by the rules of scripts/views.mk from the grade's routed database. Its abstract and pin table must
