@@ -44,6 +44,21 @@ pec_fast,setup_slack_ns,0.01372
 pec_fast,synth_cells,43655
 pec_fast,timed_endpoints,33690
 pec_fast,wire_length_um,172334
+pec_peak,bench_latency_cycles,34
+pec_peak,bench_mpulse_per_s,4424.13
+pec_peak,cell_area_um2,7135.17
+pec_peak,core_area_um2,14971.1
+pec_peak,die_area_um2,16061.9
+pec_peak,excepted_endpoints,8
+pec_peak,exceptions,8
+pec_peak,hold_slack_ns,0.008591
+pec_peak,max_delays_ns,2.48786
+pec_peak,period_ns,0.6781
+pec_peak,power_mw,84.3494
+pec_peak,setup_slack_ns,0.019772
+pec_peak,synth_cells,43527
+pec_peak,timed_endpoints,33690
+pec_peak,wire_length_um,174566
 pec_top,bench_latency_cycles,34
 pec_top,bench_mpulse_per_s,4239.68
 pec_top,cell_area_um2,7055.17
