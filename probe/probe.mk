@@ -11,6 +11,7 @@
 #   make probe-stage-timing-grt    the tree and the global routes, and the table after global routing
 #   make probe-gds                 detailed routing with the setup ECO, fill and GDS
 #   make probe-stage-timing-routed the routed tables before and after the ECO
+#   make probe-paths               the worst setup (SS) and hold (FF) paths of the routed probe, ports included
 #
 # The routed tables read the probe's constraints on sign-off's parasitics. Sign-off's slack check extracts each
 # DEF under the peak grade's configuration, whose parasitics do not depend on the clock; its verdict and slack
@@ -40,3 +41,12 @@ probe-stage-timing-routed: $(call grade_sdc_dir,probe)/pec_func.sdc
 	done
 	$(call grade_routed_timing,probe,$(call grade_dir,probe)/pre_eco/layout/6_final.def,$(call grade_dir,probe)/pre_eco/signoff,stage_timing_pre_eco)
 	$(call grade_routed_timing,probe,$(call grade_dir,probe)/routed/layout/6_final.def,$(call grade_dir,probe)/routed/signoff,stage_timing_routed)
+
+# The worst setup path at SS and hold path at FF of the routed probe, ports included, with the probe's
+# constraints on the same parasitics (runs/probe/).
+.PHONY: probe-paths
+probe-paths: $(call grade_sdc_dir,probe)/pec_func.sdc
+	$(MAKE) --no-print-directory RECORDS_DEF=$(call grade_dir,probe)/routed/layout/6_final.def \
+	  RECORDS_SIGNOFF=$(call grade_dir,probe)/routed/signoff RECORDS_OUT=runs/probe \
+	  RECORDS_WORK=$(call grade_dir,probe)/records RECORDS_SDC_DIR=$(call grade_sdc_dir,probe) \
+	  RECORDS_PATHS="func_SS_setup func_FF_hold" PATHS_OTHER_CONSTRAINTS="the peak grade's constraints" records-timing

@@ -51,6 +51,10 @@ set status 0
 set report [file join $signoff_run timing $mode $corner $::env(PATHS_CHECK).rpt]
 if { $signoff_run == "" } {
   puts $file "Not compared with sign-off, which has no run of this layout."
+} elseif { [info exists ::env(PATHS_OTHER_CONSTRAINTS)] && $::env(PATHS_OTHER_CONSTRAINTS) ne "" } {
+  # A probe's layout is extracted by a sign-off run under another configuration's constraints, whose slacks
+  # are not this file's to compare.
+  puts $file "Not compared with sign-off, whose run of this layout timed $::env(PATHS_OTHER_CONSTRAINTS)."
 } elseif { ![file exists $report] } {
   puts $file "ERROR sign-off's run of this layout has no $report"
   set status 1
