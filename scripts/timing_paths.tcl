@@ -88,12 +88,14 @@ if { $signoff_run == "" } {
 puts $file [format "WORST %.2f %s" $worst $endpoint]
 
 # PORT PATHS
-# The edge word's output delay and the reset bound both count from the mean clock arrival, so their slack is
-# the margin left inside the block for clock-to-output, wire and the synchronizer's first stage.
+# The edge word's output delay, tx_on's input delay and the reset bound all count from the mean clock arrival,
+# so their slack is the margin left inside the block for clock-to-output, wire, the first register's logic and
+# the synchronizer's first stage.
 if { $mode eq "func" && $side eq "max" } {
   puts $file ""
   foreach { label ports direction } {
     "edge word outputs" {edge_code[*] edge_suppress[*]} -to
+    "tx_on input" {tx_on} -from
     "reset ports" {rst_core_n rst_dfe_n} -from
   } {
     set paths [find_timing_paths -path_delay max $direction [get_ports $ports] -group_path_count 1]
