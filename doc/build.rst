@@ -4,8 +4,8 @@ pec build and test
 
 Every release of ``pec`` is built by make from the committed files of this
 repository and the installed tools. Release 1.0 is the flat block, release
-1.1 is a functional ECO on its routed database, and releases 1.2, 1.3 and 1.4
-are new implementations of the 1.1 sources in the 1.0 outline.
+1.1 is a functional ECO on its routed database, and releases 1.2 to 1.5 are
+new implementations of the 1.1 sources in the 1.0 outline.
 
 Tools
 =====
@@ -55,21 +55,41 @@ committed files and is redone when the content of its inputs changes.
      - ``make top-gds``
      - 3801f3c3fd6f
      - 0c0c2d3
+   * - 1.5, peak grade
+     - ``make peak-gds``
+     - 5e7bd3ce29c2
+     - 8fab0c6
 
 ``make`` rebuilds the 1.0 database bit for bit. ``make eco`` builds the 1.1
 database on it once it exists (``eco/README.rst``). The speed grades are
 built from the patched copy of the sources, in the flow variants ``fast``,
-``upper`` and ``top``, with the grade rules of ``scripts/grade.mk``.
+``upper``, ``top`` and ``peak``, with the grade rules of ``scripts/grade.mk``.
 
-The top grade's flow configuration (``top/config.mk``) sets the hook after
-detailed routing to the setup ECO (``flow/eco_setup.tcl``), with its target
-of 15 ps. The ECO runs on the routed database before fill and writes the
-routed DEF from before it as ``5_2_route_pre_eco.def`` beside the flow's
-results. The other grades have no such hook.
+The top and peak grades' flow configurations (``top/config.mk``,
+``peak/config.mk``) set the hook after detailed routing to the setup ECO
+(``flow/eco_setup.tcl``), with its target of 15 ps. The ECO runs on the
+routed database before fill and writes the routed DEF from before it as
+``5_2_route_pre_eco.def`` beside the flow's results. The other grades have no
+such hook.
+
+The peak grade's functional constraints read the grades' common part
+(``constraints/pec_grade_func.sdc``) from their own folder. The flow copies
+the file that it is given into its results, where that part is not, so
+``scripts/sdc_flatten.py`` writes the two into one file,
+``build/peak/constraints/pec_func.sdc``, which the flow, the views and the
+records read. A grade whose constraints read no other file gets a plain copy
+there. Synthesis and layout stages count the common part among their inputs.
+
+The ceiling probe at 1536 MHz (``probe/probe.mk``) is built with the peak
+grade's synthesis and flow in the variant ``probe``, from
+``constraints/pec_probe_func.sdc``: ``make probe-stage-timing-grt``,
+``make probe-gds``, ``make probe-stage-timing-routed`` and ``make
+probe-paths``. It is not a grade: it has no sign-off, views, own checks or
+CI, and no release target runs it.
 
 ``make signoff`` rebuilds every release from a clean checkout to GDS, ECO
 included, and runs ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
-``signoff-upper`` and ``signoff-top`` in turn. Each builds its database and
+``signoff-upper``, ``signoff-top`` and ``signoff-peak`` in turn. Each builds its database and
 views, runs its sign-off and then the project's own checks, and can be run
 alone once the databases that it starts from exist.
 ``SIGNOFF_ARGS=--record`` writes the figures to ``runs/signoff.csv``, and
@@ -93,10 +113,10 @@ Make targets
      - the layout through the global routes only, for a trial's reading
    * - ``make signoff``
      - ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
-       ``signoff-upper`` and ``signoff-top`` in turn
+       ``signoff-upper``, ``signoff-top`` and ``signoff-peak`` in turn
        (``SIGNOFF_ARGS=--record`` or ``--release``)
    * - ``make signoff-base signoff-eco signoff-fast signoff-upper
-       signoff-top``
+       signoff-top signoff-peak``
      - one release each: its database, views, sign-off and own checks
    * - ``make views check-views``
      - hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC,
@@ -142,10 +162,11 @@ Make targets
      - narrow vectors failing on 1.0 and passing on 1.1, workload figures
        equal
    * - ``make fast-synth fast-place fast-gds``, ``make upper-...``,
-       ``make top-...``
+       ``make top-...``, ``make peak-...``
      - a speed grade's synthesis and layout stages, in the flow variant
-       ``fast``, ``upper`` or ``top`` (every ``fast-`` target below has its
-       ``upper-`` and ``top-`` twins, from ``scripts/grade.mk``)
+       ``fast``, ``upper``, ``top`` or ``peak`` (every ``fast-`` target below
+       has its ``upper-``, ``top-`` and ``peak-`` twins, from
+       ``scripts/grade.mk``)
    * - ``make fast-global-route``
      - the grade's layout through the global routes only, for a trial's
        reading
@@ -157,7 +178,7 @@ Make targets
    * - ``make top-stage-timing-pre-eco``
      - the routed stage table on the DEF from before the setup ECO, with
        the parasitics of sign-off's slack check on that DEF (only for a
-       grade whose flow runs the setup ECO, so far the top grade)
+       grade whose flow runs the setup ECO: the top and peak grades)
    * - ``make fast-check-ir-grt``
      - the own IR check on the globally routed database, written out as DEF
    * - ``make fast-views fast-views-commit fast-checks``
@@ -169,6 +190,15 @@ Make targets
        power at SS, TT and FF
    * - ``make fast-ci``
      - the grade's part of ``make ci``
+   * - ``make peak-eco-replay``
+     - the setup ECO at 15 ps replayed on the top grade's routed database
+       under the peak grade's constraints, with the stage tables before and
+       after it (a calibration, ``runs/peak.rst``)
+   * - ``make probe-stage-timing probe-stage-timing-grt probe-gds
+       probe-stage-timing-routed probe-paths``
+     - the ceiling probe at 651.0 ps: its stage tables placed, after global
+       routing and routed before and after the setup ECO, and its worst
+       setup and hold paths in ``runs/probe/``
    * - ``make check-parallel-src``
      - the patched copy built by makes side by side against a serial make's
        (and its ``-fault`` target)
@@ -197,10 +227,10 @@ patched RTL. It runs the extra bench and the survivor proofs, each with its
 fault target (``ci-survivors``), and the parallel-make check of the patched
 copy with its fault target (``ci-parallel-src``). For each speed grade it runs
 sign-off's lock, design and bench checks at the grade's period (775.0 ps,
-739.8 ps, 707.6 ps), synthesis and the flow through placement, the
+739.8 ps, 707.6 ps, 678.1 ps), synthesis and the flow through placement, the
 placed-database checks, the equivalence of the placed netlist with the
 patched RTL and ``signoff run --early`` on the placed DEF (``fast-ci``,
-``upper-ci``, ``top-ci``). The setup ECO runs after routing, so CI does not
+``upper-ci``, ``top-ci``, ``peak-ci``). The setup ECO runs after routing, so CI does not
 reach it.
 
 Two makes that both need the 1.1 patched copy can run side by side. ``make
@@ -274,14 +304,15 @@ Repository
      - vectors from the model (``tests/cases/``), the own benches, the extra
        bench and proofs, and cell models of the project's checks
    * - ``constraints/``
-     - one SDC per mode, and the functional SDC of each speed grade
+     - one SDC per mode, the functional SDC of each speed grade, the grades'
+       common part and the probe's SDC
    * - ``flow/``
      - flow settings and layout scripts: floorplan, macros, pins, power
        grid, scan, clock trunk, repair
    * - ``scripts/``
      - the project's own checks and make includes
    * - ``signoff/``
-     - sign-off configurations of 1.0 to 1.4, the specification's limits
+     - sign-off configurations of 1.0 to 1.5, the specification's limits
        and the pending list
    * - ``eco/``
      - the 1.1 ECO: patches, layout scripts, make includes and the 1.1
@@ -295,6 +326,13 @@ Repository
    * - ``top/``
      - the 1.4 top grade: flow settings with the setup ECO hook, parameters
        and timing models (grid and clock spacing are the fast grade's)
+   * - ``peak/``
+     - the 1.5 peak grade: flow settings (the top grade's, with the
+       constraints written into one file), parameters, the setup ECO replay
+       and timing models
+   * - ``probe/``
+     - the ceiling probe at 1536 MHz: parameters and its stage table and
+       path targets (no configuration, not released)
    * - ``doc/``
      - specification, interface, design review, integration notes, hand-off
        views, release notes, verification notes, this page

@@ -27,13 +27,14 @@ Ports
      - 1
      -
      - Core clock, 813.8 ps (775.0 ps in the fast grade, 739.8 ps in the
-       upper grade, 707.6 ps in the top grade).
+       upper grade, 707.6 ps in the top grade, 678.1 ps in the peak grade).
    * - clk_dfe
      - in
      - 1
      -
      - Stream clock, 1627.6 ps (1550.0 ps in the fast grade, 1479.6 ps in
-       the upper grade, 1415.2 ps in the top grade). Its rising edges
+       the upper grade, 1415.2 ps in the top grade, 1356.2 ps in the peak
+       grade). Its rising edges
        coincide with every second rising edge of clk_core.
    * - scan_clk
      - in
@@ -358,12 +359,14 @@ Counted from the clk_dfe edge at which the DFE launches the beat (two core
 cycles before c0), the latency at the shipped setting of three iterations is
 33 core cycles for even and 34 for odd samples (28 and 29 at two iterations).
 That is 26.9 and 27.7 ns at 1228.8 MHz, 25.6 and 26.4 ns in the fast grade
-at 1290.24 MHz, 24.4 and 25.2 ns in the upper grade at 1351.68 MHz, and 23.4
-and 24.1 ns in the top grade at 1413.12 MHz. Words of consecutive intervals
-leave on consecutive core cycles, so the block sends 3686.4 Mpulse/s,
-3870.72 Mpulse/s in the fast grade, 4055.04 Mpulse/s in the upper grade and
-4239.36 Mpulse/s in the top grade. The top grade's constraints use 707.6 ps,
-the generator's 707.654 ps rounded down to 0.1 ps. The edge word changes
+at 1290.24 MHz, 24.4 and 25.2 ns in the upper grade at 1351.68 MHz, 23.4
+and 24.1 ns in the top grade at 1413.12 MHz, and 22.4 and 23.1 ns in the peak
+grade at 1474.56 MHz. Words of consecutive intervals leave on consecutive
+core cycles, so the block sends 3686.4 Mpulse/s, 3870.72 Mpulse/s in the fast
+grade, 4055.04 Mpulse/s in the upper grade, 4239.36 Mpulse/s in the top grade
+and 4423.68 Mpulse/s in the peak grade. The top grade's constraints use
+707.6 ps and the peak grade's 678.1 ps, the generator's 707.654 and
+678.168 ps rounded down to 0.1 ps. The edge word changes
 only at clk_core edges and holds for the whole cycle.
 
 

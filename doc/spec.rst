@@ -1251,3 +1251,167 @@ stage positive (worst +10.1 ps, phase C2 x mu), and after routing and the
 setup ECO every stage was positive (worst +20.8 ps, phase u x mu), so no
 second attempt was made. Sign-off of that database gave SIGNOFF PASS in the
 sign-off run of 0c0c2d3.
+
+Peak grade
+==========
+
+Release 1.5 runs the block at the clock generator's next half step,
+12 x 122.88 MHz = 1474.56 MHz, for carriers up to about 4.42 GHz, which
+reaches the low channels of band n79 (4.4 to 5.0 GHz). Like 1.2 to 1.4 it is
+a new implementation of the 1.1 sources in the 1.0 outline, with the 1.0 pins
+and abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top grade (1.4)
+     - Peak grade (1.5)
+   * - clk_core
+     - 1413.12 MHz, constrained at 707.6 ps
+     - 1474.56 MHz (678.168 ps), constrained at 678.1 ps
+   * - clk_dfe
+     - 706.56 MHz, constrained at 1415.2 ps
+     - 737.28 MHz, constrained at 1356.2 ps
+   * - Setup uncertainty, clk_core and clk_dfe
+     - 21.23 ps and 42.46 ps
+     - 20.35 ps and 40.69 ps
+   * - Throughput, at least
+     - 4239.36 Mpulse/s
+     - 4423.68 Mpulse/s
+   * - Latency, even and odd sample
+     - 33 and 34 core cycles, 23.4 and 24.1 ns
+     - 33 and 34 core cycles, 22.4 and 23.1 ns
+   * - Functional port budget (test ports, resets)
+     - 353.8 ps
+     - 339.05 ps
+   * - SRAM power, 256x32 and 64x28
+     - 4.6 and 1.725 mW
+     - 4.8 and 1.8 mW
+
+The generator's period is 678.168 ps. The constraints, the limits and the
+grade's design description use 678.1 ps, the period rounded down to 0.1 ps.
+At 678.2 ps the bench's figure would be 4423.47 Mpulse/s, below the floor of
+4423.68 Mpulse/s; at 678.1 ps it measured 4424.1 Mpulse/s in the sign-off
+run of 8fab0c6. Setup uncertainty is 3% of each period rounded up.
+
+The latency limit stays 34 core cycles, at most 34 x 678.1 ps = 23.1 ns. No
+stage can be added within it, so the speed has to come from mapping,
+placement, the clock tree and the setup and hold repairs. The DFE, radio
+timer and converter array keep their budgets in picoseconds (650, 450 and
+370 ps). Function, pipeline, memories, scan and the clock structure are those
+of 1.1.
+
+The grade's limits are in ``signoff/pec_peak.limits.toml``. It is built in
+the flow variant ``peak`` (``peak/peak.mk``, ``peak/config.mk``) and signed
+off with ``signoff/pec_peak.toml``, which holds outline, pins and abstract to
+1.0 as the top grade's configuration does.
+
+Constraints and synthesis in one place
+--------------------------------------
+
+The fast, upper and top grades each carry a whole functional constraint file
+and a synthesis constraint file of their own, which differ only in their
+numbers. From the peak grade on, the common part stands once:
+
+* ``constraints/pec_grade_func.sdc`` holds the functional constraints of a
+  grade with its clocks as variables. ``constraints/pec_peak_func.sdc`` sets
+  the grade's periods and uncertainties and reads it from its own folder.
+  Sign-off and synthesis read the grade's file as it is. The layout flow
+  copies the file that it is given into its results, so it, the views and
+  the records read one file with the common part written in
+  (``scripts/sdc_flatten.py``, ``build/peak/constraints/pec_func.sdc``).
+* ``tools/synth_grade.tcl`` holds the synthesis constraints of a grade: the
+  grade's setup uncertainty on clk_core (``peak.uncertainty_ps``) with the
+  synthesis margin on top, and the narrow filter's own 40 ps margin.
+
+The released grades keep their files, so that their inputs do not change.
+
+Budget
+------
+
+Against the top grade the period falls by 29.5 ps and the setup uncertainty
+by 0.88 ps, so every stage loses 28.6 ps. The budget is the top grade's
+routed stage table after its setup ECO, timed with sign-off's parasitics,
+less 28.6 ps. Six stages start short, by 27.6 ps in all (*pec design
+review*, section Release 1.5 review). The last column is run A's routed
+table.
+
+.. list-table:: Stage budget at 678.1 ps (worst slack into the stage, SS, ps)
+   :header-rows: 1
+
+   * - Stage
+     - 1.4 routed
+     - Budget
+     - Run A routed
+   * - phase u x mu
+     - +20.8
+     - -7.8
+     - +22.4
+   * - center move
+     - +21.7
+     - -6.9
+     - +19.9
+   * - amplitude
+     - +22.7
+     - -5.9
+     - +27.0
+   * - phase C2 x mu
+     - +23.3
+     - -5.3
+     - +19.8
+   * - edge word with the narrow filter
+     - +27.5
+     - -1.1
+     - +35.7
+   * - width product
+     - +28.0
+     - -0.6
+     - +30.3
+   * - INL address
+     - +30.9
+     - +2.3
+     - +41.9
+   * - coefficients
+     - +32.6
+     - +4.0
+     - +24.7
+
+Synthesis already ran at high effort for the top grade, so the effort is no
+lever left. The peak grade maps at high effort too, and the released grades
+keep theirs. The levers were mapping at 678.1 ps and the setup ECO at its
+15 ps target, whose expected gain came from a replay on the top grade's
+routed database under the peak grade's constraints (``runs/peak.rst``). The
+setup ECO keeps its 15 ps target: at 678.1 ps it equals 43.6 ps at 707.6 ps,
+beyond the 40 ps trial on the top grade.
+
+Counted as period less budget less uncertainty, the edge word keeps
+678.1 - 370 - 20.35 = 287.75 ps inside the block, tx_on 678.1 - 450 - 20.35 =
+207.75 ps for its first register, and the reset bound was expected to leave
+about 142 ps of slack.
+
+Run A closed at the first attempt. Global routing left no overflow and every
+stage positive (worst +11.9 ps, center move), and after routing every stage
+was positive (worst +19.8 ps, phase C2 x mu) with sign-off's parasitics. The
+flow's extraction read +15.4 ps on the worst endpoint, above the ECO's
+target, so the setup ECO changed nothing. Sign-off of that database gave
+SIGNOFF PASS in the sign-off run of 8fab0c6.
+
+Ceiling probe at 1536 MHz
+-------------------------
+
+After the grade closed, one attempt was made at the step beyond,
+12.5 x 122.88 MHz = 1536 MHz, constrained at 651.0 ps (the generator's
+651.042 ps rounded down, 4608.29 Mpulse/s on the bench). Its constraints
+(``constraints/pec_probe_func.sdc``) and synthesis are derived as the peak
+grade's, and it runs the peak grade's flow in the variant ``probe``
+(``probe/probe.mk``). It has no configuration or limits file, is not signed
+off or released, and is in no grade list, ``make ci`` or ``make signoff``.
+
+In that one attempt every stage was positive after global routing (worst
++8.0 ps), routed before the setup ECO (+12.9 ps) and after it (+19.7 ps),
+timed with the probe's constraints on sign-off's parasitics, and the worst
+path at SS was tx_on into its first register (+14.9 ps); hold at FF in the
+functional mode read +9.1 ps. The locked RTL therefore did not show its limit
+at 1536 MHz either. These are one attempt's figures, not a ceiling, and the
+probe was not held to sign-off's other checks (``runs/peak.rst``).

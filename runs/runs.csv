@@ -41,3 +41,7 @@ upper-A,528911b,3,GDS (signed off),45515,7096,+18.1,0,+9.7,0,0,upper.rst
 top-A-trial,0c0c2d3,3,global routing (707.6 ps; propagated clocks; global-route parasitics),43420,7704,+10.1 (every stage; placed at ideal clocks +14.6),,,0,,top.rst
 top-A,0c0c2d3,3,GDS (signed off; setup ECO at 15 ps; before it +16.4),45239,7055,+20.8,0,+9.1,0,0,top.rst
 top-eco40,1d17d52,3,GDS (trial; setup ECO at 40 ps; sign-off slack check only),45243,,+42.4,0,+9.1,0,,top.rst
+peak-replay,0928520,3,setup ECO at 15 ps replayed on 1.4's routed database at 678.1 ps (calibration; sign-off slack check only),,,+17.7 (before it -7.8),0,+7.6,,0,peak.rst
+peak-A-trial,d1ef6d3,3,global routing (678.1 ps; propagated clocks; global-route parasitics),43536,7743,+11.9 (every stage; placed at ideal clocks +7.1),,,0,,peak.rst
+peak-A,8fab0c6,3,GDS (signed off; setup ECO at 15 ps changed nothing),45620,7135,+19.8,0,+8.6,0,0,peak.rst
+probe-A,ad48741,3,GDS (probe at 651.0 ps; not signed off; setup ECO at 15 ps; stage table and paths with the probe's constraints),46151,,+14.9 (tx_on; every stage +19.3 or more),0,+9.1,0,0,peak.rst
