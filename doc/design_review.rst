@@ -564,3 +564,86 @@ database. The runs are described in ``runs/top.rst``.
      - not needed: the trial closed at run A, so no RTL change was named.
        The read stages' spare time remains an estimate on the
        typical-only SRAM view
+
+Release 1.5 review
+==================
+
+The plan for the peak grade at 1474.56 MHz (constrained at 678.1 ps) and the
+ceiling probe at 1536 MHz was worked through against its limits and the 1.4
+record before run A. The periods, uncertainties, throughput at the rounded
+period, the 28.6 ps step and the six short stages (27.6 ps in all), the
+routing limit, port margins, SRAM power, power and IR scaling recomputed
+without a failing case, and the limits were not changed. The three findings
+below changed the plan. The status gives the result of the grade's sign-off
+run recorded in ``runs/signoff.csv`` under ``pec_peak`` (commit 8fab0c6), of
+``make peak-checks`` on the same database, and of the runs described in
+``runs/peak.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - P1
+     - The synthesis effort was counted as a lever, and the grade would map
+       at medium. 1.4 already maps at high effort, which gave most of its
+       gain, and only the top grade's synthesis file was given high effort.
+       At medium effort 1.4's netlist took 7,816 um2 (0.5685 of the core),
+       and medium grew 0.7 to 0.8% per grade step, so about 7,880 um2
+       (0.573) at 678.1 ps would fail the floorplan check's bound of 0.57
+       before placement.
+     - medium
+     - The peak grade's synthesis maps at high effort, in a tools commit of
+       its own (``tools/synth_grade.tcl`` in ``SYNTH_HIGH_EFFORT``), with the
+       released grades' efforts unchanged. The effort is dropped from the
+       levers, and mapping at 678.1 ps gets its expected gain at that
+       effort.
+     - the synthesis report's area and the floorplan utilization of run A
+       against 1.4's (``runs/peak.rst``)
+     - passes: 7,743 um2 against 1.4's 7,704 um2, utilization 0.564 at the
+       floorplan against 0.561 and the bound of 0.57; the top grade
+       rebuilt to the same database after the change
+   * - P2
+     - The 40 ps ECO trial does not support a larger ECO target. Every slack
+       falls 28.6 ps, so the trial's 40 ps target on 1.4 equals 11.4 ps at
+       678.1 ps, and the 15 ps target in use already equals 43.6 ps at
+       707.6 ps. A 40 ps target would need 56.6 ps of repair, twice what the
+       trial reached, and only sign-off's slack check read the trial.
+     - medium
+     - The ECO target stays at 15 ps. Before run A the setup ECO is replayed
+       on 1.4's routed database under the peak grade's constraints, where six
+       stages are negative, and its gain per stage is the ECO's expected
+       gain.
+     - the replay's stage tables before and after the ECO with sign-off's
+       parasitics (``make peak-eco-replay``, ``runs/peak/replay_*``)
+     - passes: 537 endpoints repaired, sign-off's worst setup from -7.8 to
+       +17.7 ps and every short stage to +17.7 to +19.1 ps (gains of 19.8 to
+       25.7 ps). In run A the ECO had nothing to repair (+15.4 ps in the
+       flow's extraction)
+   * - P3
+     - The 1536 MHz probe would never be routed under the grade's rule. At
+       651.0 ps every stage loses 54.9 ps against 1.4, and 1.4's table after
+       global routing then puts seven stages past the -32.6 ps routing limit.
+       One attempt cannot tell an RTL limit from a poor attempt, and the
+       grade rules read the routed table's parasitics only through a
+       configuration with a limits file, which the probe has none of.
+     - medium
+     - The probe is routed when global routing leaves no overflow, whatever
+       its stages read, repaired by the setup ECO at 15 ps, and its routed
+       table is read with the probe's own constraints on sign-off's
+       parasitics. Each stage's shortfall is recorded as one attempt's
+       figure, not as the ceiling. The probe stays out of the grade list,
+       make ci and make signoff.
+     - the probe's stage tables placed, after global routing and routed
+       before and after the ECO (``make probe-stage-timing``,
+       ``probe-stage-timing-grt``, ``probe-stage-timing-routed``,
+       ``runs/probe/``)
+     - passes: global routing left no overflow and every stage positive
+       (worst +8.0 ps), so the rule for the probe was not needed; routed
+       after the ECO every stage read +19.3 ps or more, worst path tx_on
+       +14.9 ps. No stage was short, so no RTL change was named

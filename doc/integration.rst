@@ -864,3 +864,130 @@ Four copies of the top grade draw 264.7 mW at SS, 321.2 mW at TT and
 four times the unrounded figures of one copy (66.18, 80.30 and 100.03 mW).
 The IR drop of 1.67% is the block's share, as in 1.0, and the SoC's drop down
 to the M9 straps adds to it for each copy.
+
+Release 1.5, the peak grade
+===========================
+
+The peak grade runs clk_core at 1474.56 MHz and clk_dfe at 737.28 MHz, for
+4423.68 Mpulse/s. Both clocks are constrained slightly fast, at 678.1 ps and
+1356.2 ps, the generator's 678.168 ps rounded down to 0.1 ps. Like the other
+speed grades it is a new layout of the 1.1 function in the 1.0 outline, so
+nothing changes at the pins:
+
+- The abstract and the pin order are those of 1.0. Sign-off rebuilds the
+  grade's LEF and pin table and holds them equal to the committed
+  ``views/pec.lef`` and ``views/pec_pins.csv``, and its ``frozen`` check
+  holds ports, pins, pin order and outline to the 1.0 database. Cells and
+  wiring are new, and the grid below M9 is that of the fast grade.
+- The six timing models of the grade are committed under ``peak/views/``.
+  Their port arcs stay within 0.46 ps of the flat database at SS and FF (the
+  model check of ``make peak-checks`` on database 5e7bd3ce29c2). ``make
+  peak-views`` rebuilds the GDS, netlist, SPEF and the grade's constraints
+  under the 1.0 file names; its ``pec_func.sdc`` is the grade's file with
+  the grades' common part written in.
+- Latency is 33 and 34 core cycles, as in 1.1, which is 22.4 and 23.1 ns.
+
+The SoC supplies both clocks edge-aligned as before, at the grade's
+frequencies. The DFE, radio timer and converter array keep their budgets in
+picoseconds (650, 450 and 370 ps), and the test ports and the resets get half
+the constrained core cycle, 339.05 ps. Every functional budget counts from the
+domain's mean clock arrival at the port registers, and the reset ports' bound
+ends one period after that arrival (``constraints/pec_peak_func.sdc`` with
+``constraints/pec_grade_func.sdc``). Shift keeps ``constraints/pec_shift.sdc``.
+
+.. list-table:: Mean clock arrival at the port registers, func (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (106 port registers)
+     - 219.6
+     - 168.1
+     - 141.2
+   * - clk_dfe (67 port registers)
+     - 234.0
+     - 180.0
+     - 150.9
+
+These are the means of the sign-off run of 8fab0c6 (check ``clocks``). At SS
+the top grade has 211.2 and 214.9 ps in its own sign-off run. The SoC tree
+must therefore deliver clk_core to the grade's pins about 8 ps later at SS
+than to the top grade's pins, and clk_dfe about 19 ps later. In the same run
+every clk_core port register lies within 10.4 ps of the mean at SS and 5.9 ps
+at FF, and every clk_dfe port register within 1.6 ps.
+
+.. list-table:: Port arcs of the peak grade's timing models, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, worst over the ports
+     - SS
+     - FF
+   * - Stream setup / hold
+     - -18.6 / 112.0
+     - -53.9 / 81.6
+   * - tx_on setup / hold
+     - -60.4 / 133.7
+     - -56.3 / 98.0
+   * - Edge word clock-to-output, latest / earliest
+     - 402.4 / 339.3
+     - 233.2 / 197.5
+   * - s_axis_tready clock-to-output, latest / earliest
+     - 492.1 / 436.9
+     - 273.1 / 239.0
+
+These are the model side of the model check of ``make peak-checks``, timed as
+described for 1.0 above. Inside the block the edge word keeps 287.75 ps at SS
+for clock-to-output and the wire to the east pins (678.1 ps less the 370 ps
+budget and 20.35 ps of uncertainty). Its worst port path (``edge_code[45]``)
+leaves 118.8 ps of that as slack, tx_on keeps 30.1 ps of its 207.75 ps, and
+the reset ports' worst path has 135.2 ps, in the sign-off timing of 8fab0c6
+(``runs/peak/timing_func_SS_setup.txt``).
+
+The figures of the grade below are from its sign-off run with ``--record`` at
+commit 8fab0c6 (``runs/peak/signoff_excerpt.txt``, database 5e7bd3ce29c2)
+and from ``make peak-power-corners`` on the same database, with the activity
+and parasitics of that run. At TT it gives 84.3 mW, the figure of the run's
+``power`` check. The SRAM powers are the specification's, scaled with the
+clock (4.8 and 1.8 mW), so the power figures are estimates as in 1.0.
+
+.. list-table:: Peak grade against the top grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.4 top grade
+     - 1.5 peak grade
+   * - Worst setup at SS
+     - +20.8 ps
+     - +19.8 ps
+   * - Worst hold (func and shift, FF)
+     - +9.1 ps
+     - +8.6 ps
+   * - Static IR drop, worst rail (sign-off)
+     - 1.67%
+     - 1.74%
+   * - Cells placed
+     - 45,239
+     - 45,620
+   * - Power at the workload, SS, one copy (estimate)
+     - 66.2 mW
+     - 69.8 mW
+   * - Power at the workload, TT, one copy (estimate)
+     - 80.3 mW
+     - 84.3 mW
+   * - Power at the workload, FF, one copy (estimate)
+     - 100.0 mW
+     - 105.1 mW
+   * - Power at the workload, FF, four copies (estimate)
+     - 400.1 mW
+     - 420.5 mW
+
+Four copies of the peak grade draw 279.3 mW at SS, 337.4 mW at TT and
+420.5 mW at FF, of which the SRAMs take 170.0, 208.7 and 251.6 mW. These are
+four times the unrounded figures of one copy (69.81, 84.35 and 105.13 mW).
+The IR drop of 1.74% is the block's share, as in 1.0, and the SoC's drop
+down to the M9 straps adds to it for each copy.

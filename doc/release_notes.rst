@@ -607,3 +607,134 @@ Rebuilding the releases
 ``make signoff`` now runs ``make signoff-top`` (1.4) after the four earlier
 releases. ``make top-gds`` alone builds the grade's database from the patched
 copy of the sources, setup ECO included, and ``make top-views`` its views.
+
+======================
+pec release notes, 1.5
+======================
+
+Release 1.5 is the peak grade of 1.1: clk_core at 1474.56 MHz, constrained at
+678.1 ps (the generator's 678.168 ps rounded down), clk_dfe at 737.28 MHz,
+constrained at 1356.2 ps, and at least 4423.68 Mpulse/s, which reaches the
+low channels of band n79. Function, latency in core cycles, ports, pins, pin
+order, outline and abstract are those of 1.1, so the SoC can place any of the
+grades.
+
+It is a new implementation of the 1.1 sources, with its own synthesis,
+placement, clock tree and routing (``peak/``, ``runs/peak.rst``). Releases
+1.0 to 1.4 stay as they are. A probe at the next step, 1536 MHz, was made
+once and is not released.
+
+What changed
+============
+
+- The release adds ``peak/`` (flow settings, parameters, the setup ECO
+  replay and the six timing models in ``peak/views/``), the constraints
+  ``constraints/pec_peak_func.sdc`` and the sign-off configuration
+  ``signoff/pec_peak.toml`` with the grade's locked limits. Its make targets
+  are the ``peak-`` twins of the other grades' (``make peak-gds``, ``make
+  peak-checks``, ``make signoff-peak`` and so on).
+- The grades' functional constraints and synthesis constraints have one
+  common part from this grade on: ``constraints/pec_grade_func.sdc``, which
+  the grade's short file reads with its clocks set, and
+  ``tools/synth_grade.tcl``, which takes the grade's setup uncertainty. The
+  flow reads the two constraint files written into one
+  (``scripts/sdc_flatten.py``). The released grades keep their own files.
+- Synthesis maps the patched sources against 678.1 ps at high effort, as the
+  top grade does, with the 80 ps margin and 40 ps more on the narrow filter's
+  cone. The released grades keep their efforts.
+- ``make peak-eco-replay`` replays the setup ECO on the top grade's routed
+  database under the peak grade's constraints, a calibration made before run
+  A.
+- ``probe/`` and ``constraints/pec_probe_func.sdc`` hold the ceiling probe at
+  651.0 ps (``make probe-gds`` and its stage table targets). It is outside
+  the grade list, ``make ci`` and ``make signoff``.
+- The records print tx_on's worst setup path beside the edge word's and the
+  reset ports'.
+- ``make ci`` runs the four grades' steps side by side, each on 3 threads.
+- The power grid and the double spacing of the clock nets are those of the
+  fast grade, and the setup ECO hook at 15 ps that of the top grade. M9 is
+  that of 1.0.
+
+Figures
+=======
+
+From the sign-off run of ``signoff/pec_peak.toml`` recorded at commit 8fab0c6
+(6_final.def sha256 5e7bd3ce29c2) and the project's own checks on the same
+database (``make peak-checks``, all passing). Sign-off gave SIGNOFF PASS with
+30 checks, in both modes at SS, TT and FF, at 678.1 ps
+(``runs/peak/signoff_excerpt.txt``). The grade is held to the 1.0 outline,
+pins and abstract as 1.2 to 1.4 are. The routed database and its clock trunk
+are shown in ``runs/peak/pec_peak_routed.png`` and
+``runs/peak/pec_peak_clock_trunk.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Throughput, latency
+     - 4424.1 Mpulse/s (at least 4423.68), 34 core cycles (at most 34)
+   * - Setup slack, func SS
+     - +19.8 ps (phase C2 x mu), narrow filter +37.9 ps
+   * - Hold slack, every mode and corner
+     - +8.6 ps (func and shift FF)
+   * - Worst port paths, func SS
+     - edge word +118.8 ps, tx_on +30.1 ps, reset ports +135.2 ps
+   * - Static IR drop
+     - 1.74% (sign-off), 2.28% VDD and 1.96% VSS (own check)
+   * - Trunk taps, spread, insertion, skew
+     - 106.5 to 115.7 ps, 9.2 ps, 249.3 ps, 16.2 ps (SS)
+   * - Cells, cell area
+     - 43,527 synthesized (sign-off's count, 43,536 in the synthesis report
+       with the nine SRAMs), 45,620 placed, 7,135 um2
+   * - SLVT share
+     - 15.7% (12.9% in 1.4, limit 35%)
+   * - Utilization at the floorplan
+     - 0.564 against the bound of 0.57 (0.561 in 1.4)
+   * - Hold buffers from the flow's repair
+     - 599 (511 in 1.4)
+   * - Power at the workload, TT
+     - 84.3 mW, of which 52.2 mW in the SRAMs
+   * - Coverage, mutants
+     - 100% lines and branches, 29 of 30 and 20 of 20
+
+Run A closed at the first attempt: no overflow and every stage positive
+after global routing (worst +11.9 ps), and every routed stage positive
+(worst +19.8 ps). The setup ECO found nothing under its 15 ps target and
+changed nothing. The six stages that start short in the budget lie between
++19.8 and +35.7 ps in the routed table.
+
+The probe at 651.0 ps (1536 MHz), one attempt, routed with every stage
+positive after the ECO (+19.3 ps or more) and its worst path tx_on at
++14.9 ps with the probe's constraints on sign-off's parasitics. It was not
+signed off, and its figures are one attempt's, not a ceiling.
+
+What is open
+============
+
+- Only one attempt was made, because run A closed, so the grade's margin is
+  what one implementation gave.
+- The setup ECO met negative paths only in the replay on the top grade's
+  database; in run A it had nothing to repair.
+- The expected gains were written before placement but after synthesis had
+  run, and they fell two to eight times short of what mapping and placement
+  gave.
+- The peak grade's flow configuration repeats the top grade's settings, and
+  the fast, upper and top grades keep their own constraint and synthesis
+  files, so that released inputs do not change.
+- The surviving mutant at lane 1's clock gate, the SRAM estimates, and the
+  slot codes and latency to be agreed with the converter array and the DPD
+  alignment are open as in 1.0.
+
+Release run
+===========
+
+(The release run of v1.5 is recorded below once it has run.)
+
+Rebuilding the releases
+=======================
+
+``make signoff`` now runs ``make signoff-peak`` (1.5) after the five earlier
+releases. ``make peak-gds`` alone builds the grade's database from the
+patched copy of the sources, and ``make peak-views`` its views.

@@ -112,6 +112,10 @@ cycles:
      - 0c0c2d3
      - 1,253 of 25,147
      - ``runs/top/signoff_excerpt.txt``
+   * - 1.5
+     - 8fab0c6
+     - 1,256 of 25,147
+     - ``runs/peak/signoff_excerpt.txt``
 
 The 1.4 record reads::
 
@@ -119,9 +123,9 @@ The 1.4 record reads::
 
 In 1.0, 1.1 and 1.2 these points lie in the Horner stages, the phase step
 outputs, the width map products, the edge word and the Farrow coefficients
-(``runs/equivalence_proofs.rst`` breaks down the 1.0 points). The 1.3 and
-1.4 records name three phase step outputs (``mu_out``) and do not list the
-other 1,242 and 1,250. Because the project's own proofs cover every output
+(``runs/equivalence_proofs.rst`` breaks down the 1.0 points). The 1.3, 1.4
+and 1.5 records name three phase step outputs (``mu_out``) and do not list
+the other 1,242, 1,250 and 1,253. Because the project's own proofs cover every output
 and SRAM input, the function of the routed netlists rests on no random
 cycles. What stays
 unproved is the one-to-one match of those registers with the RTL's.
@@ -175,8 +179,11 @@ What the tests do not reach
   later at SS than in 1.0, where a frozen tree should move less than 1 ps.
   The miss stands in ``signoff/pending`` (``runs/eco1.rst``).
 - No path was negative before the 1.4 setup ECO, in run A or in the trial
-  with a 40 ps target (``runs/top.rst``), so the ECO was seen to repair only
-  paths below its target and above zero.
+  with a 40 ps target (``runs/top.rst``). The ECO met negative paths only in
+  the replay on 1.4's database under the peak grade's constraints, where it
+  repaired all 537 endpoints under its target (sign-off's worst setup from
+  -7.8 to +17.7 ps). In the peak grade's run A it changed nothing, and in the
+  probe at 651.0 ps it repaired paths above zero only (``runs/peak.rst``).
 
 
 Margins
@@ -191,15 +198,20 @@ port budget does. The worst setup is +13.7 ps in lane 2's amplitude stage and
 the worst hold +9.8 ps. In the upper grade the worst setup is +18.1 ps (unpack
 history to the amplitude C1 coefficient) and the worst hold +9.7 ps. In the
 top grade the worst setup is +20.8 ps (lane 1's second phase step, mu delay
-into u x mu) and the worst hold +9.1 ps.
+into u x mu) and the worst hold +9.1 ps. In the peak grade the worst setup is
++19.8 ps (the phase C2 coefficient into lane 2's first C2 x mu) and the worst
+hold +8.6 ps; the radio timer's tx_on keeps +30.1 ps into its first register.
 
 Only one implementation of each grade was made, because the first attempt
-went through (a go in 1.2 and 1.3, closed at run A in 1.4), so each grade's
-margin is what one implementation gave. The upper grade's stage budget and
+went through (a go in 1.2 and 1.3, closed at run A in 1.4 and 1.5), so each
+grade's margin is what one implementation gave. The upper grade's stage budget and
 levers were written down after its first attempt, not before
 (``runs/upper.rst``). The top grade's were written down before run
 A, but the synthesis effort, which gave most of its gain, was chosen after
-them (``runs/top.rst``).
+them (``runs/top.rst``). The peak grade's were written down before run A's
+placement but after its synthesis had run, and mapping and placement gave
+29 to 41 ps on the short stages where 5 to 15 ps had been expected
+(``runs/peak.rst``).
 
 The 1.2 constraint file reads the loaded corners from the text of the
 message with which the clock arrival procedure refuses several corners. A
@@ -215,7 +227,8 @@ typical-only Liberty with a 10% derate and the specification's SRAM powers.
 The SRAMs have no layout in the GDS, because the kit ships none, so DRC and
 LVS treat them as their LEF pins. Power at SS and FF is our own estimate
 (``make power-corners``, ``make fast-power-corners``, ``make
-upper-power-corners``, ``make top-power-corners``). Sign-off judges power at
+upper-power-corners``, ``make top-power-corners``, ``make
+peak-power-corners``). Sign-off judges power at
 TT. The top grade's SRAM read stages keep about 395 ps at SS in run A's
 routed table, which rests on the same typical-only views and is an estimate
 too.
@@ -227,7 +240,8 @@ Latency
 At ITERATIONS = 3 the edge word leaves 33 core cycles (even sample) and 34
 (odd sample) after launch, within the specification's 34, in every release.
 That is 25.6 and 26.4 ns in the fast grade, 24.4 and 25.2 ns in the upper
-grade and 23.4 and 24.1 ns in the top grade. Two stages were removed after RTL freeze to reach it (commit 6d7c55e,
+grade, 23.4 and 24.1 ns in the top grade and 22.4 and 23.1 ns in the peak
+grade. Two stages were removed after RTL freeze to reach it (commit 6d7c55e,
 ``runs/latency_pass.rst``).
 
 
@@ -242,9 +256,10 @@ and the count is no longer a miss.
 The synthesized counts in the README and the release notes are sign-off's
 (``synth_cells``). In every release they are nine lower than the synthesis
 report's: 43,361 against 43,370 for 1.0, 44,611 against 44,620 for 1.1's
-resynthesis, 43,655 against 43,664 for 1.2, 43,725 against 43,734 for 1.3
-and 43,411 against 43,420 for 1.4 (``runs/latency_pass.rst``,
-``runs/fast.rst``, ``runs/upper.rst``, ``runs/top.rst``). Nine is
+resynthesis, 43,655 against 43,664 for 1.2, 43,725 against 43,734 for 1.3,
+43,411 against 43,420 for 1.4 and 43,527 against 43,536 for 1.5
+(``runs/latency_pass.rst``, ``runs/fast.rst``, ``runs/upper.rst``,
+``runs/top.rst``, ``runs/peak.rst``). Nine is
 the number of SRAM macros, which the synthesis report counts among its cells
 (the 1.0 netlist of ``make synth`` holds 43,370 instances, nine of them
 SRAMs), so sign-off's figure counts the standard cells alone.

@@ -14,12 +14,13 @@ The abstract, the six timing models and the pin order are also committed under
 ``views/``, so that an integrator can take them without running the flow. The
 constraints are those of ``constraints/``.
 
-Releases 1.1 to 1.4 keep the 1.0 abstract and pin order, and sign-off holds
+Releases 1.1 to 1.5 keep the 1.0 abstract and pin order, and sign-off holds
 the LEF and pin table built from their databases equal to the files in
 ``views/``. Only their timing models differ. They are committed under
 ``eco/views/`` (``make eco-views``), ``fast/views/`` (``make fast-views``),
-``upper/views/`` (``make upper-views``) and ``top/views/`` (``make
-top-views``). The fast grade's views carry its own
+``upper/views/`` (``make upper-views``), ``top/views/`` (``make
+top-views``) and ``peak/views/`` (``make peak-views``). The fast grade's
+views carry its own
 constraints under the 1.0 file names (``pec_func.sdc`` is a copy of
 ``constraints/pec_fast_func.sdc``), so its Liberty models are timed at
 775.0 ps.
@@ -44,6 +45,17 @@ are timed at 707.6 ps. ``make top-views-commit`` copies the six models into
 six models to the ones just built. In the sign-off run of 0c0c2d3 all eight
 agreed (``rebuilt``, 8 of 8), and the model check of ``make top-checks`` on
 the same database found the models within 0.63 ps of the flat block.
+
+The peak grade's views are made in the same way into ``build/peak/views/``.
+Its functional constraints read the grades' common part from their folder, so
+its ``pec_func.sdc`` is ``constraints/pec_peak_func.sdc`` with
+``constraints/pec_grade_func.sdc`` written into it (``scripts/sdc_flatten.py``),
+and its Liberty models are timed at 678.1 ps. ``make peak-views-commit``
+copied the six models into ``peak/views/`` from run A's database
+(5e7bd3ce29c2), and in the sign-off run of 8fab0c6 the two 1.0 files and the
+six models agreed with the ones just built (``rebuilt``, 8 of 8). The model
+check of ``make peak-checks`` on the same database found the models within
+0.46 ps of the flat block.
 
 
 Views

@@ -399,9 +399,10 @@ The grid is the fast grade's (``fast/pdn.tcl``), unchanged. On the globally
 routed database the own check read 2.24% on VDD at (91.6, 5.7) um and 2.00%
 on VSS (``make peak-check-ir-grt``). After routing it read 2.28% on VDD at
 (92.3, 105.6) um, a cell row under the core's top edge, and 1.96% on VSS
-(``make peak-check-ir``), and sign-off's ``ir`` passed against 3% on both
-rails. The worst SRAM pin is lane 0's INL rise table at 10.26 mV. 1.4 read
-2.02% and 1.80% after global routing and 1.96% and 1.75% routed. Both rails
+(``make peak-check-ir``), and sign-off's ``ir`` read 1.74% on VDD and 1.66%
+on VSS, worst at lane 0's INL rise table (1.4: 1.67%). The own check's worst
+SRAM pin is the same table at 10.26 mV. 1.4 read 2.02% and 1.80% after
+global routing and 1.96% and 1.75% routed in the own check. Both rails
 stayed under 3% at both readings, so nothing below M9 was strengthened.
 
 Sign-off and own checks
@@ -452,6 +453,9 @@ Vt mix, floorplan, trunk report, abstract equal to 1.0, views and models
    * - Static IR, own check routed, VDD / VSS
      - 1.96% / 1.75%
      - 2.28% / 1.96%
+   * - Static IR, sign-off, worst rail
+     - 1.67%
+     - 1.74%
    * - Power, workload, SS / TT / FF, one copy (estimate)
      - 66.2 / 80.3 / 100.0 mW
      - 69.8 / 84.3 / 105.1 mW
