@@ -31,9 +31,10 @@ worst at -13.7 ps. It sized or swapped 953 cells (138 up, 219 down, 596 Vt
 swaps), of which 590 kept their footprint and 357 were resized or added, and
 it added 5 hold buffers of its own where its changes left hold under the
 flow's margin. 1,077 routed nets were routed again, with no routing
-violation left. Its last pass read +6.8 ps against the target and it stopped
-with "unable to repair all setup violations" against the 15 ps target; the
-flow's extraction then read +13.1 ps on the worst endpoint and hold +8.0 ps.
+violation left. Its own estimate ended at +6.8 ps on the worst endpoint,
+short of the 15 ps target, and the repair reported that it could not reach
+the target everywhere; the flow's extraction after rerouting then read
++13.1 ps on the worst endpoint and hold +8.0 ps.
 Sign-off's slack check read -7.8 ps setup and +9.1 ps hold before, and
 +17.7 ps setup and +7.6 ps hold after.
 
@@ -690,9 +691,9 @@ What was not run or not checked
 - The expected gains were written before run A's placement but after its
   synthesis, and mapping and placement gave 29 to 41 ps where 5 to 15 ps
   had been expected.
-- The replay's ECO ended below its own target in its last pass ("unable to
-  repair all setup violations"), although every stage ended above 15 ps in
-  sign-off's extraction.
+- The replay's ECO ended short of its own target in its own estimate
+  (+6.8 ps) and the flow's extraction (+13.1 ps), although every stage ended
+  above 15 ps in sign-off's extraction.
 - The peak grade's flow configuration (``peak/config.mk``) repeats the top
   grade's settings, because the file that it would include sets the
   constraints when it is read; a scan for duplicated code lists the pair.
