@@ -238,37 +238,39 @@ check-parallel-src`` shows that two invocations and a ``make -j 2`` give the
 serial make's copy (``runs/parallel_src.txt``).
 
 The grades' steps run side by side (``grades-ci``), and each grade's own
-steps stay in order. With the three grades, each flow, synthesis and
-sign-off run has 4 threads, so that together they stay within 15 cores. A
-whole ``make ci`` in a fresh clone with an empty HOME at commit 1604d7c took
-831 s (13 min 51 s) on a 15-core machine, within the 20 minutes that CI
-allows:
+steps stay in order. With the four grades, each flow, synthesis, sign-off and
+equivalence run has 3 threads, so that together they take 12 of the 15
+cores. A whole ``make ci`` in a fresh clone with an empty HOME at commit
+b0f60f4 took 1,029 s (17 min 9 s) on a 15-core machine, and 17 min 15 s with
+the installs of ``.ci/run``, within the 20 minutes that CI allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Part of ``make ci``
-     - Time at 1604d7c
+     - Time at b0f60f4
    * - 1.0 function checks
      - 76 s
    * - 1.1 function checks
-     - 172 s
+     - 184 s
    * - survivors
-     - 24 s
+     - 31 s
    * - parallel-make check
-     - 13 s
+     - 16 s
    * - 1.0 placement, placed checks, faults, equivalence, early sign-off,
        floorplan
-     - 222 s
-   * - three speed grades, side by side
-     - 321 s
+     - 301 s
+   * - four speed grades, side by side
+     - 421 s
    * - whole run
-     - 831 s
+     - 1,029 s
 
-Before the top grade, with two grades on 6 flow threads each, the whole run
-took 781 s at 35c93ad, and 1,099 s at 9818f56 with the grades one after the
-other. Nothing was moved from ``make ci`` to ``make signoff``.
+With three grades on 4 threads each the whole run took 831 s at 1604d7c
+(grades 321 s), and before the top grade, with two grades on 6 flow threads
+each, 781 s at 35c93ad. Nothing was moved from ``make ci`` to ``make
+signoff``: every landing still runs each grade's function checks, placement,
+placed checks, equivalence and early sign-off.
 
 Release run
 ===========

@@ -112,8 +112,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's function checks, synthesis and the flow through placement with the placed-database
-checks, equivalence and `signoff run --early` for 1.0 and the three speed grades, and the function checks
-of 1.1. A whole run took 831 s on 15 cores at commit 1604d7c, in a fresh clone with an empty HOME.
+checks, equivalence and `signoff run --early` for 1.0 and the four speed grades, and the function checks
+of 1.1. A whole run took 1,029 s (17 min 9 s; 17 min 15 s with `.ci/run`'s installs) on 15 cores at commit
+b0f60f4, in a fresh clone with an empty HOME, with the four grades side by side on 3 threads each.
 
 Every release is rebuilt from a clean checkout to GDS, with every sign-off and own check, by:
 
