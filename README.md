@@ -56,8 +56,8 @@ Open in every release (details in the [verification notes](doc/verification.rst)
   expected gains were written first (1.5's after its synthesis had run) but fell two to eight times short of
   what run A gave.
 - The setup ECO met negative paths only in a replay on 1.4's database at 1.5's clock, where it took sign-off's
-  worst setup from -7.8 to +17.7 ps; in 1.4's and 1.5's run A and in the probe it acted only on paths above
-  zero.
+  worst setup from -7.8 to +17.7 ps; in 1.4's run A and in the probe it acted only on paths above zero, and
+  in 1.5's run A it had nothing to repair.
 - From 1.5 on the grades' functional and synthesis constraints share one common file each. The fast, upper and
   top grades keep their own near-identical files, so that released inputs do not change, and 1.5's flow
   configuration repeats 1.4's (a scan for duplicated code lists the pair).
