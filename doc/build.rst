@@ -281,8 +281,8 @@ folder and the locked limits beside it, with the flow on eight threads and
 sign-off on twelve. It rebuilds every release, compares each database with
 the recorded one and runs every sign-off and own check. Since 1.1 the 1.1
 trunk comparison, an own check listed in ``signoff/pending``, has failed in
-every release run, which therefore ended with exit status 2. The run of v1.4
-took 112 min 43 s on 15 cores (v1.3: 109 min 3 s), and *pec release notes*
+every release run, which therefore ended with exit status 2. The run of v1.5
+took 136 min 9 s on 15 cores (v1.4: 112 min 43 s), and *pec release notes*
 gives the run of each release in its section Release run.
 
 Repository

@@ -730,7 +730,17 @@ What is open
 Release run
 ===========
 
-(The release run of v1.5 is recorded below once it has run.)
+Release v1.5 is commit 0e0576e. ``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone of it, with an empty build folder and the lock beside it, took
+136 min 9 s on 15 cores (flow on eight threads, sign-off on twelve). The 1.0,
+1.1, 1.2, 1.3, 1.4 and 1.5 databases came out identical to the recorded ones
+(9a59d71a9cfe, 8d4973617370, 365d7d76a25e, 6f6f7a8488fe, 3801f3c3fd6f,
+5e7bd3ce29c2). The six sign-offs gave SIGNOFF PASS (30 checks for 1.0, 31 for
+each other release), and every own check passed but the 1.1 trunk comparison
+listed in ``signoff/pending``, so the run ended with exit status 2
+(``runs/release15_excerpt.txt``). ``signoff-peak`` passed in full. The figures
+above come from the sign-off run with ``--record`` at 8fab0c6, and the release
+run gave the same database.
 
 Rebuilding the releases
 =======================

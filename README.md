@@ -24,10 +24,10 @@ The picture shows the routed 1.0 database (9a59d71a9cfe, `make records`). The
 
 Every figure in this README comes from the sign-off run recorded with `--record` for each database and the
 project's own checks on it: 1.0 at commit 491841d, 1.1 at c307a34, 1.2 at 42c7f23, 1.3 at 528911b, 1.4
-at 0c0c2d3 and 1.5 at 8fab0c6. Each release commit up to v1.4 was built again by a release run, which gave
-the same database and SIGNOFF PASS. The last, of v1.4 (commit bde16fb), rebuilt all five databases bit for
-bit in 112 min 43 s on 15 cores and failed only the listed 1.1 trunk comparison
-([excerpt](runs/release14_excerpt.txt)). The release run of 1.5 is still to be made.
+at 0c0c2d3 and 1.5 at 8fab0c6. Each release commit was built again by a release run, which gave the same
+database and SIGNOFF PASS. The last, of v1.5 (commit 0e0576e), rebuilt all six databases bit for bit in
+136 min 9 s on 15 cores and failed only the listed 1.1 trunk comparison
+([excerpt](runs/release15_excerpt.txt)). Later commits change documents only.
 
 | Release | Release commit | Routed database (6_final.def sha256) | Sign-off | Open |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ bit in 112 min 43 s on 15 cores and failed only the listed 1.1 trunk comparison
 | 1.2, fast grade | v1.2, 3fa21ed | 365d7d76a25e (`make fast-gds`) | [SIGNOFF PASS](runs/fast/signoff_excerpt.txt), every own check passes | signed off |
 | 1.3, upper grade | v1.3, 35c93ad | 6f6f7a8488fe (`make upper-gds`) | [SIGNOFF PASS](runs/upper/signoff_excerpt.txt), every own check passes | signed off, with floorplan utilization only 0.006 below its bound |
 | 1.4, top grade | v1.4, bde16fb | 3801f3c3fd6f (`make top-gds`) | [SIGNOFF PASS](runs/top/signoff_excerpt.txt), every own check passes | signed off at 0c0c2d3; closed at the first attempt ([run record](runs/top.rst)) |
-| 1.5, peak grade | (release run to be made) | 5e7bd3ce29c2 (`make peak-gds`) | [SIGNOFF PASS](runs/peak/signoff_excerpt.txt), every own check passes | signed off at 8fab0c6; closed at the first attempt ([run record](runs/peak.rst)) |
+| 1.5, peak grade | v1.5, 0e0576e | 5e7bd3ce29c2 (`make peak-gds`) | [SIGNOFF PASS](runs/peak/signoff_excerpt.txt), every own check passes | signed off at 8fab0c6; closed at the first attempt ([run record](runs/peak.rst)) |
 
 Open in every release (details in the [verification notes](doc/verification.rst)):
 
