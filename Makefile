@@ -249,6 +249,7 @@ include scripts/power.mk
 # RELEASE 1.1 ECO
 
 include eco/eco.mk
+include eco/ready/ready.mk
 
 # EXTRA BENCH AND MUTANT SURVIVORS
 
