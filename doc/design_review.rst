@@ -41,7 +41,7 @@ First review
        ``+test=reset_both``
      - passes (``reset_both``, four-state reset check)
    * - R2
-     - The amplitude parabola overshoots at a clipped peak (66,559 at mu =
+     - The amplitude parabola overshoots at a clipped peak (66,558 at mu =
        1/2 for 0xF000, 0xFFFF, 0xFFFF, 0xF000) and undershoots at a null, and
        the width-map index wraps.
      - high

@@ -343,8 +343,9 @@ codes in a carrier period.
 
 Corrected codes saturate at 0x000 and 0xBFF. edge_suppress[k] = 1 means no
 pulse on lane k, and both of its codes are then 0x000. The codes of a valid
-pulse may cross, because each converter has its own INL table, and they are
-sent as they are.
+pulse may cross, because each converter has its own INL table. Release 1.0
+sends them as they are. From release 1.1 on, a pulse whose corrected fall -
+rise is below 16 codes, crossed included, is suppressed.
 
 **Latency.** Counted from the clk_dfe edge at which the DFE launches a beat
 to the clk_core edge that loads the edge word of its sample, the latency at

@@ -284,10 +284,10 @@ Stream protocol
   high otherwise. It does not depend on TVALID, TUSER, the transmit state or
   the beat type, so the stream is never stalled outside reset.
 * The history takes two entries in every clk_dfe cycle. A sample of a sample
-  beat enters as valid when the transmit state is ON as it enters the history
-  (c1 and c2 in *pec specification*, section Pipeline and latency). A cycle
-  with TVALID low, a configuration beat, or a sample beat outside ON gives two
-  invalid entries.
+  beat enters as valid when the transmit state is ON in the core cycle before
+  the edge at which it enters the history (c1 and c2 in *pec specification*,
+  section Pipeline and latency). A cycle with TVALID low, a configuration
+  beat, or a sample beat outside ON gives two invalid entries.
 * A sustained burst therefore needs a sample beat with TVALID high in every
   clk_dfe cycle.
 * A configuration beat is decoded one core cycle after acceptance and written
@@ -310,7 +310,8 @@ at the port.
      - Entered
      - Output
    * - OFF
-     - After reset, and at the end of DRAIN.
+     - After reset, and at the end of DRAIN, unless the registered tx_on is
+       1 then, which takes it to ON.
      - edge_code = 0, edge_suppress = 3'b111. The output gate is closed.
    * - ON
      - From OFF or DRAIN when the registered tx_on is 1 and the core is out
@@ -444,7 +445,7 @@ Other cases
      - Accepted at the first clk_dfe edge with TREADY high and handled by the
        transmit state at its decode. With tx_on low after a core reset the
        state is OFF. With tx_on held high through a core reset the state is
-       ON before TREADY rises.
+       ON before the first beat can be accepted.
 
 
 Resets
@@ -481,6 +482,8 @@ No port accepts a transfer while the logic behind it is in reset.
 * TREADY rises at the first clk_dfe edge after both domains have released
   their functional resets.
 * tx_on has no effect while the core is in reset. After release the state
-  goes to ON at the first core edge at which the registered tx_on is 1.
+  goes to ON at the first core edge at which the registered tx_on is 1. The
+  reset holds that register at 0, so this is the second core edge after
+  release at the earliest.
 
 In test_mode the synchronizers are bypassed and the reset ports act directly.

@@ -129,7 +129,7 @@ factor 1/2 of c1 and c2 is folded into the second shift.
    amplitude:  Aint = clamp(y, 0, 65535)
 
 The amplitude saturation matters at clipped peaks and nulls. The window
-0xF000, 0xFFFF, 0xFFFF, 0xF000 gives y = 66,559 at mu = 1/2, which would
+0xF000, 0xFFFF, 0xFFFF, 0xF000 gives y = 66,558 at mu = 1/2, which would
 otherwise wrap to width-map segment 3.
 
 Center move
@@ -315,6 +315,10 @@ and 100 MHz, and amplitudes of 0.30 to 0.95 and 0 to 1 of full scale.
      -
      -
      - about 0.06
+
+The maximum is for pulses that both forms place in the same slot. Where the
+phase at a center lies within a few codes of +/- pi, the two can place a pulse
+a carrier period apart.
 
 .. list-table:: Default width table against asin(A)/pi (fine codes of width)
    :header-rows: 1
@@ -520,11 +524,11 @@ Transmit states and gate enables
 The transmit state (OFF, ON, DRAIN) follows tx_on, which is registered at the
 port (tx_on_q). OFF and DRAIN go to ON when tx_on_q is 1. ON goes to DRAIN when
 tx_on_q is 0, and DRAIN goes to OFF after DRAIN_CYCLES = 22 + 5*ITERATIONS core
-cycles (37 at ITERATIONS = 3). A sample enters the history as valid only while
-the state is ON. The last valid entry reaches the edge word 13 + 5*ITERATIONS
-cycles after it enters the history head, so DRAIN outlasts the pipeline by nine
-cycles and the words written at the end of DRAIN are suppressed. The behaviour
-at the ports is given in *pec interface*, section Transmit behaviour.
+cycles (37 at ITERATIONS = 3) unless tx_on_q is 1 then. A sample enters the
+history as valid only while the state is ON. The last valid entry reaches the
+edge word 13 + 5*ITERATIONS cycles after it enters the history head, so DRAIN
+outlasts the pipeline by nine cycles and the words written at the end of DRAIN
+are suppressed. The behaviour at the ports is given in *pec interface*, section Transmit behaviour.
 
 The four regional gate enables are registered in the input region beside the
 trunk root.
@@ -666,11 +670,11 @@ directly, so that the reset is controllable in test.
   c2 before the core reset acts.
 
 Only control state is reset: valid bits, the transmit state, the drain
-counter, LANE_ENABLE, the gate enables (to 1), TREADY, the stream valid bit
-and the output word (codes 0, suppress 111). Datapath registers and SRAM
-contents are not reset. Every output bit is still defined in every cycle,
-because a suppressed lane's codes are cleared. Both clocks must run during a
-reset.
+counter, the registered tx_on (to 0), LANE_ENABLE, the gate enables (to 1),
+TREADY, the stream valid bit and the output word (codes 0, suppress 111).
+Datapath registers and SRAM contents are not reset. Every output bit is still
+defined in every cycle, because a suppressed lane's codes are cleared. Both
+clocks must run during a reset.
 
 Minimum reset length
 --------------------
