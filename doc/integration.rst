@@ -223,10 +223,10 @@ independently, overlapping in any way.
    * - Minimum length of each reset
      - 4 clk_dfe cycles (8 core cycles, 6.51 ns), with both clocks running
    * - s_axis_tready during a reset
-     - Low while either domain is in reset
+     - Low while either reset port is low or either domain is in reset
    * - s_axis_tready falls
-     - At the first clk_dfe edge after either synchronized request, before
-       either functional reset acts
+     - As soon as either reset port falls, through one gate and not at a
+       clock edge
    * - s_axis_tready rises
      - At the first clk_dfe edge after both domains have released their
        functional resets
@@ -236,14 +236,30 @@ independently, overlapping in any way.
    * - Not reset
      - The width-map and INL tables
 
+From release 1.6 on, s_axis_tready is the block's clk_dfe TREADY register ANDed
+with rst_core_n and rst_dfe_n. The register can hold any value until a reset
+request has passed its synchronizer (at power-up, for example), and the ports
+hold TREADY low meanwhile. The register is low from the third clk_dfe edge
+after a port falls at the latest, well within the minimum reset length, so
+TREADY does not rise at the release. The paths from each reset port through
+the gate to s_axis_tready and to the stream register are bounded by
+maximum-delay constraints.
+
 The DFE may keep offering beats during a reset, because none is accepted while
-TREADY is low. A beat accepted at the edge where TREADY falls is captured for
-a DFE-only reset. For a core reset a sample beat accepted there is lost, and a
-configuration beat accepted there may or may not be written. The tables must
-be written after power-up, with tx_on low, before the first burst. In
+TREADY is low. pec's stream register takes a beat exactly when TVALID and the
+gated TREADY are both high, and a beat taken at the last clk_dfe edge before a
+port falls is handled as any other beat. The reset ports are asynchronous. At
+the one clk_dfe edge whose setup or hold window a port's fall meets, TREADY
+is changing, and the DFE and pec may resolve that edge differently. A beat
+may then be taken by pec and offered again by the DFE, or counted as sent by
+the DFE and not taken. For a DFE-only reset the stream side is itself in
+reset from that edge. For a core reset a sample beat at that edge is lost, and
+a configuration beat there leaves its table entry with either its old or its
+new word, with LANE_ENABLE at 3'b111 after the reset. The tables must be
+written after power-up, with tx_on low, before the first burst. In
 test_mode the synchronizers are bypassed and the reset ports act directly.
 These figures are those of *pec specification*, section Resets, and *pec
-interface*, section Resets.
+interface*, sections Resets and Requests that meet.
 
 
 Transmit window

@@ -280,9 +280,10 @@ causes are decided before the correction, as in release 1.0.
 Stream protocol
 ===============
 
-* s_axis_tready is low while either clock domain is in reset (see Resets) and
-  high otherwise. It does not depend on TVALID, TUSER, the transmit state or
-  the beat type, so the stream is never stalled outside reset.
+* s_axis_tready is low while either reset port is low or either clock domain
+  is in reset (see Resets), and high otherwise. It does not depend on TVALID,
+  TUSER, the transmit state or the beat type, so the stream is never stalled
+  outside reset.
 * The history takes two entries in every clk_dfe cycle. A sample of a sample
   beat enters as valid when the transmit state is ON in the core cycle before
   the edge at which it enters the history (c1 and c2 in *pec specification*,
@@ -427,16 +428,20 @@ Other cases
    * - INL beat
      - Only the addressed converter's table is written.
    * - Beat offered during either reset
-     - Not accepted, because TREADY is low.
-   * - Beat accepted at the clk_dfe edge at which TREADY falls for a
-       dfe-only reset
-     - Fully captured and handled as any other beat.
-   * - Configuration beat accepted at the clk_dfe edge at which TREADY falls
-       for a core reset
+     - Not accepted, because TREADY is low while either reset port is low and
+       until both functional resets have been released.
+   * - Beat accepted at the last clk_dfe edge before a reset port falls
+     - Handled as any other beat.
+   * - Beat offered at the clk_dfe edge whose setup or hold window a reset
+       port's fall meets
+     - TREADY is changing at that edge, and the DFE and pec may resolve it
+       differently. The beat may be taken by pec and offered again by the
+       DFE, or counted as sent by the DFE and not taken. For a DFE-only
+       reset the stream side is itself in reset from that edge.
+   * - Configuration beat at that edge for a core reset
      - The order is free. The table entry holds either its old or its new
        word. LANE_ENABLE is 3'b111 after the reset in either case.
-   * - Sample beat accepted at the clk_dfe edge at which TREADY falls for a
-       core reset
+   * - Sample beat at that edge for a core reset
      - Lost. The core reset clears the history valid bits.
    * - Stream gap during ON
      - Invalid entries. Intervals whose window holds a missing sample are
@@ -477,10 +482,18 @@ The two may overlap in any way. Both clocks must run during a reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* TREADY falls at the first clk_dfe edge after either synchronized reset
-  request, which is before the functional reset of either domain acts.
-* TREADY rises at the first clk_dfe edge after both domains have released
-  their functional resets.
+* s_axis_tready is a clk_dfe register ANDed in one gate with rst_core_n and
+  rst_dfe_n. It falls through the gate as soon as either reset port falls,
+  not at a clock edge, and stays low while either port is low.
+* The register is low from the third clk_dfe edge after a port falls at the
+  latest, well before the port can be released, so TREADY does not rise at
+  the release. It rises at the first clk_dfe edge after both domains have
+  released their functional resets.
+* The stream register takes a beat at a clk_dfe edge exactly when TVALID and
+  the gated TREADY are both high there, so pec and the DFE see the same
+  handshake. The reset ports are asynchronous, and at the one clk_dfe edge
+  whose setup or hold window a port's fall meets, the two may resolve the
+  handshake differently (see Requests that meet).
 * tx_on has no effect while the core is in reset. After release the state
   goes to ON at the first core edge at which the registered tx_on is 1. The
   reset holds that register at 0, so this is the second core edge after

@@ -528,7 +528,8 @@ cycles (37 at ITERATIONS = 3) unless tx_on_q is 1 then. A sample enters the
 history as valid only while the state is ON. The last valid entry reaches the
 edge word 13 + 5*ITERATIONS cycles after it enters the history head, so DRAIN
 outlasts the pipeline by nine cycles and the words written at the end of DRAIN
-are suppressed. The behaviour at the ports is given in *pec interface*, section Transmit behaviour.
+are suppressed. The behaviour at the ports is given in *pec interface*, section
+Transmit behaviour.
 
 The four regional gate enables are registered in the input region beside the
 trunk root.
@@ -658,23 +659,36 @@ directly, so that the reset is controllable in test.
   every reset flop on clk_core.
 * DFE: dfe_request is the synchronizer output. The functional dfe reset is
   dfe_request delayed by one clk_dfe flop.
-* TREADY is a clk_dfe register that resets to 0.
+* TREADY is a clk_dfe register (ready), cleared by the functional dfe reset,
+  and ANDed in one gate with both reset ports.
 
   ::
 
-     s_axis_tready <= ~(dfe_request | dfe_reset | core_request | core_delay[1..3] | core_reset)
+     ready         <= ~(dfe_request | dfe_reset | core_request | core_delay[1..3] | core_reset)
+     s_axis_tready  = ready & rst_core_n & rst_dfe_n
 
-  It falls at the first clk_dfe edge after any request, before either
-  functional reset acts, and rises only after every reset has been released.
-  A beat accepted at the edge where TREADY falls is still captured by c1 and
-  c2 before the core reset acts.
+  The register can hold any value until a request has passed its
+  synchronizer (at power-up, for example), and the ports hold TREADY low
+  meanwhile. TREADY falls through the gate as soon as either port falls and
+  stays low while either port is low. The register is low from the third
+  clk_dfe edge after a port falls at the latest, well before the port can be
+  released, and TREADY rises at the first clk_dfe edge after both functional
+  resets have been released.
+
+  The stream register takes a beat at a clk_dfe edge exactly when TVALID and
+  the gated TREADY are both high there, which gives pec and the DFE the same
+  handshake. A beat taken at the last clk_dfe edge before a port falls is
+  handled as any other beat. The ports are asynchronous, and at the one
+  clk_dfe edge whose setup or hold window a port's fall meets, the two sides
+  may resolve the handshake differently. The outcomes are given in *pec
+  interface*, section Requests that meet.
 
 Only control state is reset: valid bits, the transmit state, the drain
 counter, the registered tx_on (to 0), LANE_ENABLE, the gate enables (to 1),
-TREADY, the stream valid bit and the output word (codes 0, suppress 111).
-Datapath registers and SRAM contents are not reset. Every output bit is still
-defined in every cycle, because a suppressed lane's codes are cleared. Both
-clocks must run during a reset.
+the TREADY register, the stream valid bit and the output word (codes 0,
+suppress 111). Datapath registers and SRAM contents are not reset. Every
+output bit is still defined in every cycle, because a suppressed lane's codes
+are cleared. Both clocks must run during a reset.
 
 Minimum reset length
 --------------------
@@ -695,8 +709,9 @@ input.
    * - 1, 2
      - Synchronizer. core_request is high after edge 2.
    * - 3, 4, 5
-     - Three delay flops. TREADY falls at edge 3 or 4, whichever is a
-       clk_dfe edge. The functional core reset is high after edge 5.
+     - Three delay flops. The TREADY register loads 0 at edge 3 or 4,
+       whichever is a clk_dfe edge. The functional core reset is high after
+       edge 5.
    * - 6
      - The enable registers load 1. First reset edge in the input region.
    * - 7
@@ -719,7 +734,8 @@ on this.
    * - 1, 2
      - Synchronizer. dfe_request is high after edge 2.
    * - 3
-     - TREADY loads 0. The delay flop raises the functional dfe reset.
+     - The TREADY register loads 0. The delay flop raises the functional dfe
+       reset.
    * - 4
      - The functional dfe reset clears the beat valid bit and the phase toggle.
 
