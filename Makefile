@@ -249,7 +249,6 @@ include scripts/power.mk
 # RELEASE 1.1 ECO
 
 include eco/eco.mk
-include eco/ready/ready.mk
 
 # EXTRA BENCH AND MUTANT SURVIVORS
 
@@ -262,4 +261,5 @@ include fast/fast.mk
 include upper/upper.mk
 include top/top.mk
 include peak/peak.mk
+include eco/ready/ready.mk
 include probe/probe.mk

@@ -29,3 +29,111 @@ $(READY_SRC)/applied: $(READY_DIR)/src.sha256
 	sha256sum < $< > $$new/applied; \
 	chmod 755 $$new; \
 	old=$(READY_SRC).old.$$$$; if [ -d $(READY_SRC) ]; then mv $(READY_SRC) $$old; fi; mv $$new $(READY_SRC); rm -rf $$old
+
+# THE PEAK GRADE'S DESCRIPTION
+# The peak grade's description of the 1.1 copy (scripts/grade.mk), naming the files of this copy.
+$(READY_SRC)/design_peak.json: $(call grade_design,peak) $(READY_SRC)/applied
+	sed 's#"$(ECO_SRC)/#"$(READY_SRC)/#' $< > $@.$$$$ && mv $@.$$$$ $@
+
+# CONSTRAINTS
+# Each database's functional constraints with the bound on the paths from the reset ports to TREADY
+# (constraints/pec_ready_func.sdc) after them, for the flow, the views and the records.
+ready.func_sdc := constraints/pec_func.sdc
+peak_ready.func_sdc := $(call grade_sdc_dir,peak)/pec_func.sdc
+
+# LAYOUT ECO
+# $(call ready_eco,NAME,START) sets up the ECO on the routed database of the variant START: the gate placed with
+# every start cell locked, the four nets routed again and the gaps filled (eco/ready/eco_ready.tcl), then the
+# flow's final report and GDS steps. Each stage is a database of its own under the flow variant NAME.
+ready.start := eco1
+ready.start_done := $(ECO_STAGE_DIR)/final.done
+ready.start_reports := base
+ready.config := flow/config.mk
+ready.design := $(READY_DESIGN)
+ready.synth_make = $(MAKE) --no-print-directory DESIGN_JSON=$(READY_DESIGN) \
+  MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/ready/synth synth
+ready.limits := signoff/pec.limits.toml
+
+peak_ready.start := peak
+peak_ready.start_done := $(call grade_dir,peak)/stages/gds.done
+peak_ready.start_reports := peak
+peak_ready.config := peak/config.mk
+peak_ready.design := $(READY_SRC)/design_peak.json
+peak_ready.synth_make = $(call grade_make,peak) DESIGN_JSON=$(READY_SRC)/design_peak.json \
+  MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/peak_ready/synth synth
+peak_ready.limits := signoff/pec_peak.limits.toml
+
+READY_THREADS ?= 8
+
+ready_results = build/flow/results/asap7/$(TOP)/$(1)
+ready_stages = build/$(1)/stages
+ready_views = build/$(1)/views
+ready_checks = build/$(1)/checks
+ready_signoff = build/signoff/$(TOP)_$(1)
+ready_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$($(1).config) FLOW_VARIANT=$(1) NUM_CORES=$(READY_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/pec.v
+
+define ready_eco
+.PHONY: $(1) $(1)-synth $(1)-views $(1)-check-abstract $(1)-views-commit
+
+$(1)-synth: $(READY_SRC)/applied $($(1).design)
+	$$($(1).synth_make)
+
+build/$(1)/constraints/pec_func.sdc: $($(1).func_sdc) constraints/pec_ready_func.sdc
+	mkdir -p $$(@D)
+	cat $$^ > $$@
+
+build/$(1)/constraints/pec_shift.sdc: constraints/pec_shift.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1): $(call ready_stages,$(1))/final.done
+
+$(call ready_stages,$(1))/start.sha256: $($(1).start_done) build/$(1)/constraints/pec_func.sdc FORCE
+	$$(call write_stamp,$(call ready_results,$($(1).start))/6_final.odb $(call ready_results,$($(1).start))/6_final.sdc \
+	  build/$(1)/constraints/pec_func.sdc,)
+
+$(call ready_stages,$(1))/start.done: $(call ready_stages,$(1))/start.sha256
+	mkdir -p $(call ready_results,$(1))
+	cp $(call ready_results,$($(1).start))/6_final.odb $(call ready_results,$(1))/ready_0_start.odb
+	cp build/$(1)/constraints/pec_func.sdc $(call ready_results,$(1))/ready_0_start.sdc
+	touch $$@
+
+$(call ready_stages,$(1))/route.sha256: $(call ready_stages,$(1))/start.done $(1)-synth FORCE
+	$$(call write_stamp,eco/ready/eco_ready.tcl $($(1).config) build/$(1)/synth/pec.v $(call ready_stages,$(1))/start.sha256,threads $(READY_THREADS))
+
+$(call ready_stages,$(1))/route.done: $(call ready_stages,$(1))/route.sha256
+	rm -f $(call ready_results,$(1))/ready_1_place.odb $(call ready_results,$(1))/ready_2_route.odb \
+	  $(call ready_results,$(1))/6_1_fill.odb
+	$$(call ready_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/eco/ready/eco_ready.tcl RUN_LOG_NAME_STEM=ready_2_route run
+	test -f $(call ready_results,$(1))/6_1_fill.odb
+	cp $(call ready_results,$(1))/ready_0_start.sdc $(call ready_results,$(1))/6_1_fill.sdc
+	touch $$@
+
+$(call ready_stages,$(1))/final.done: $(call ready_stages,$(1))/route.done
+	cp $(call ready_results,$(1))/ready_0_start.sdc $(call ready_results,$(1))/6_final.sdc
+	$$(call ready_orfs,$(1)) do-6_report
+	$$(call ready_orfs,$(1)) do-gds
+	touch $$@
+
+# HAND-OFF VIEWS
+# The ECO keeps ports, pins and outline, so its abstract and pin table must equal the committed 1.0 files. Its
+# timing models are committed under eco/ready/views/NAME.
+$(1)-views: build/$(1)/constraints/pec_func.sdc build/$(1)/constraints/pec_shift.sdc
+	$(MAKE) --no-print-directory VIEWS_SOURCE=$(call ready_results,$(1)) VIEWS_DIR=$(call ready_views,$(1)) \
+	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints views
+
+$(1)-check-abstract: $(1)-views
+	cmp views/pec.lef $(call ready_views,$(1))/pec.lef
+	cmp views/pec_pins.csv $(call ready_views,$(1))/pec_pins.csv
+
+$(1)-views-commit: $(1)-check-abstract
+	$(MAKE) --no-print-directory VIEWS_SOURCE=$(call ready_results,$(1)) VIEWS_DIR=$(call ready_views,$(1)) \
+	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints check-views check-models
+	mkdir -p eco/ready/views/$(1)
+	cp $$(addprefix $(call ready_views,$(1))/,$$(ECO_VIEWS_MODELS)) eco/ready/views/$(1)/
+endef
+
+$(eval $(call ready_eco,ready))
+$(eval $(call ready_eco,peak_ready))
+
