@@ -137,3 +137,4 @@ endef
 $(eval $(call ready_eco,ready))
 $(eval $(call ready_eco,peak_ready))
 
+include eco/ready/tests.mk
