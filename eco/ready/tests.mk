@@ -71,3 +71,21 @@ ready-bench-before: $(READY_SRC)/applied
 	done; \
 	if [ -n "$$passed" ]; then echo "ready-bench-before: not caught on the 1.1 RTL:$$passed"; exit 1; fi; \
 	echo "ready-bench-before: every reset run fails on TREADY with the 1.1 RTL"
+
+# EXTRA BENCH
+# The extra bench of the 1.6 copy, whose test-mode run reads TREADY right after each reset port falls. Before the
+# mend that run, with the 1.1 RTL, must fail.
+READY_EXTRA_MAKE = $(MAKE) --no-print-directory BENCH_FILES=$(READY_SRC)/tests/pec_extra_tb.sv
+
+.PHONY: ready-check-extra-bench ready-check-extra-bench-before
+
+ready-check-extra-bench: $(READY_SRC)/applied
+	$(READY_EXTRA_MAKE) DESIGN_JSON=$(READY_DESIGN) MACRO_MODELS="$(READY_MACRO_MODELS)" \
+	  EXTRA_BENCH_DIR=$(READY_CHECKS_DIR)/extra_bench check-survivor-tests
+
+ready-check-extra-bench-before: $(READY_SRC)/applied
+	rm -rf $(READY_CHECKS_DIR)/extra_bench_before
+	! $(READY_EXTRA_MAKE) DESIGN_JSON=$(ECO_DESIGN) MACRO_MODELS="$(READY_BASE_MODELS)" \
+	  EXTRA_BENCH_RUNS=test_mode EXTRA_BENCH_DIR=$(READY_CHECKS_DIR)/extra_bench_before check-survivor-tests
+	grep -q 'reset port low, TREADY 1 before scan_clk edge' $(READY_CHECKS_DIR)/extra_bench_before/test_mode.log
+	@echo "ready-check-extra-bench-before: the 1.1 RTL fails the test-mode run on TREADY as it must"
