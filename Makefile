@@ -185,8 +185,11 @@ check:
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
 # The sign-off command, then the project's own checks of what it does not measure, for each release on its own
-# database: 1.0, the 1.1 ECO, the 1.2 fast grade, the 1.3 upper grade and the 1.4 top grade (scripts/grade.mk). Every step runs,
-# and a target fails if any of its steps failed. The views are built first, because sign-off holds the committed ones to them.
+# database. make signoff takes the releases that are offered, 1.6 (the ECO on 1.1) and 1.7 (the ECO on the 1.5 peak
+# grade), and builds the databases that they start from. The targets of the superseded releases 1.0 to 1.5
+# (signoff-base, signoff-eco and signoff-GRADE) stay, so that their release commits' runs can be repeated. Every
+# step runs, and a target fails if any of its steps failed. The views are built first, because sign-off holds the
+# committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
@@ -197,7 +200,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
-	for release in signoff-base signoff-eco signoff-fast signoff-upper signoff-top signoff-peak; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	for release in signoff-ready signoff-peak_ready; do $(MAKE) --no-print-directory $$release || status=1; done; \
 	exit $$status
 
 signoff-base: $(STAGE_DIR)/gds.done views

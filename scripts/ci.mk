@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := ci-function ci-eco-function ci-survivors ci-parallel-src ci-place ci-checks ci-faults ci-equivalence ci-early \
+CI_STEPS := ci-function ci-eco-function ci-ready-function ci-survivors ci-parallel-src ci-place ci-checks ci-faults ci-equivalence ci-early \
   ci-floorplan grades-ci
 PLACED_DEF := build/flow/results/asap7/$(TOP)/base/3_place.odb.def
 PLACED_NETLIST := $(CI_DIR)/placed.v
@@ -56,6 +56,20 @@ ci-eco-function: eco-src
 	@$(call signoff_verdict,$(CI_DIR)/eco_function.log)
 	$(MAKE) --no-print-directory eco-vectors-check
 	$(MAKE) --no-print-directory check-narrow-proof
+
+# RELEASES 1.6 AND 1.7 FUNCTION
+# The copy with the TREADY gate gets the same function checks, the peak grade's description its bench, and the
+# project's own tests of the gate must pass on the copy and fail with the 1.1 RTL.
+ci-ready-function: ready-src build/ready/src/design_peak.json
+	signoff validate signoff/pec_ready.toml
+	signoff validate signoff/pec_peak_ready.toml
+	signoff run signoff/pec_ready.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ready_ci 2>&1 | tee $(CI_DIR)/ready_function.log
+	@$(call signoff_verdict,$(CI_DIR)/ready_function.log)
+	signoff run signoff/pec_peak_ready.toml -j $(CI_THREADS) --only lock,design,bench \
+	  --out build/signoff_peak_ready_ci 2>&1 | tee $(CI_DIR)/peak_ready_function.log
+	@$(call signoff_verdict,$(CI_DIR)/peak_ready_function.log)
+	$(MAKE) --no-print-directory $(READY_SOURCE_CHECKS)
 
 # MUTANT SURVIVORS
 # The extra bench and the proofs for the survivors of the seed 2 and 3 draws, each with its fault target.

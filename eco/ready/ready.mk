@@ -63,7 +63,16 @@ peak_ready.synth_make = $(call grade_make,peak) DESIGN_JSON=$(READY_SRC)/design_
   MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/peak_ready/synth synth
 peak_ready.limits := signoff/pec_peak.limits.toml
 
+ready.sram_scale := 1.0
+peak_ready.sram_scale := $(peak.sram_scale)
+
 READY_THREADS ?= 8
+
+# The checks of the copy, shared by both databases, and those of each database.
+READY_SOURCE_CHECKS := ready-check-powerup ready-check-powerup-before ready-check-reset-x ready-check-reset-x-before \
+  ready-check-extra-bench ready-check-extra-bench-before ready-bench-before ready-check-latency ready-check-clock-gates
+READY_LAYOUT_CHECKS := check-scan-shift check-ir check-routed check-vt-mix check-floorplan-final check-abstract \
+  check-views check-models equivalence
 
 ready_results = build/flow/results/asap7/$(TOP)/$(1)
 ready_stages = build/$(1)/stages
@@ -132,6 +141,67 @@ $(1)-views-commit: $(1)-check-abstract
 	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints check-views check-models
 	mkdir -p eco/ready/views/$(1)
 	cp $$(addprefix $(call ready_views,$(1))/,$$(ECO_VIEWS_MODELS)) eco/ready/views/$(1)/
+
+# OWN CHECKS
+# The project's own checks on the copy, the ECO's routed database and its views. They read what make NAME and
+# make NAME-views left and rebuild neither. The ECO adds no flop, so the scan chains are those of the start's
+# stitch report. Every check runs, and NAME-checks fails if any of them failed.
+$(1)-checks:
+	failed=; \
+	for check in $$(READY_SOURCE_CHECKS) $(addprefix $(1)-,$(READY_LAYOUT_CHECKS)); do \
+	  $$(MAKE) --no-print-directory $$$$check || failed="$$$$failed $$$$check"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "$(1) CHECKS FAIL:$$$$failed"; exit 1; fi; \
+	echo "$(1) CHECKS PASS"
+
+$(1)-check-scan-shift:
+	$(MAKE) --no-print-directory ROUTED_RESULTS=$(call ready_results,$(1)) \
+	  SCAN_CHAINS_REPORT=build/flow/reports/asap7/$(TOP)/$($(1).start_reports)/scan_chains.rpt \
+	  SCAN_SHIFT_DIR=$(call ready_checks,$(1))/scan_shift check-scan-shift
+
+$(1)-check-ir:
+	$(MAKE) --no-print-directory ROUTED_RESULTS=$(call ready_results,$(1)) IR_DIR=$(call ready_checks,$(1))/ir \
+	  IR_SRAM_SCALE=$($(1).sram_scale) check-ir
+
+$(1)-check-routed:
+	$(MAKE) --no-print-directory ROUTED_RESULTS=$(call ready_results,$(1)) check-routed
+
+$(1)-check-vt-mix:
+	python3 scripts/check_vt_mix.py $(call ready_results,$(1))/6_final.def
+
+$(1)-check-floorplan-final:
+	python3 scripts/check_floorplan.py --after-tree --netlist build/$(1)/synth/pec.v $(call ready_results,$(1))/6_final.def
+
+$(1)-check-views:
+	$(MAKE) --no-print-directory VIEWS_SOURCE=$(call ready_results,$(1)) VIEWS_DIR=$(call ready_views,$(1)) \
+	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints check-views
+
+$(1)-check-models:
+	$(MAKE) --no-print-directory VIEWS_SOURCE=$(call ready_results,$(1)) VIEWS_DIR=$(call ready_views,$(1)) \
+	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints check-models
+
+# The routed netlist against the copy's RTL, with the copy's synthesis stages as hints.
+$(1)-equivalence: $($(1).design)
+	$(MAKE) --no-print-directory DESIGN_JSON=$($(1).design) MACRO_MODELS="$(READY_MACRO_MODELS)" \
+	  SYNTH_DIR=build/$(1)/synth FINAL_NETLIST=$(call ready_results,$(1))/6_final.v \
+	  FINAL_EQUIVALENCE_DIR=build/$(1)/equivalence_final FINAL_EQUIVALENCE_HINTS=build/$(1)/synth/stages \
+	  equivalence-final
+
+# SIGN-OFF
+# The release alone: its layout, its sign-off and its own checks.
+.PHONY: signoff-$(1) $(1)-checks $(1)-records $(addprefix $(1)-,$(READY_LAYOUT_CHECKS))
+signoff-$(1): $(1) $(1)-views
+	status=0; \
+	signoff run signoff/pec_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) || status=1; \
+	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	exit $$$$status
+
+# RECORDS
+# Pictures, worst paths and the trunk report of the ECO's routed database under runs/NAME, with the gate marked.
+$(1)-records: build/$(1)/constraints/pec_func.sdc build/$(1)/constraints/pec_shift.sdc
+	$$(MAKE) --no-print-directory RECORDS_RESULTS=$(call ready_results,$(1)) \
+	  RECORDS_SIGNOFF=$(call ready_signoff,$(1)) RECORDS_OUT=runs/$(1) RECORDS_WORK=build/$(1)/records \
+	  RECORDS_SDC_DIR=build/$(1)/constraints RECORDS_NAME=pec_$(1) RECORDS_MARK_PREFIX=u_stream_rx.ready_gate records
 endef
 
 $(eval $(call ready_eco,ready))

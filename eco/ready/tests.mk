@@ -89,3 +89,14 @@ ready-check-extra-bench-before: $(READY_SRC)/applied
 	  EXTRA_BENCH_RUNS=test_mode EXTRA_BENCH_DIR=$(READY_CHECKS_DIR)/extra_bench_before check-survivor-tests
 	grep -q 'reset port low, TREADY 1 before scan_clk edge' $(READY_CHECKS_DIR)/extra_bench_before/test_mode.log
 	@echo "ready-check-extra-bench-before: the 1.1 RTL fails the test-mode run on TREADY as it must"
+
+# LATENCY AND CLOCK GATES
+.PHONY: ready-check-latency ready-check-clock-gates
+
+ready-check-latency: $(READY_SRC)/applied
+	$(MAKE) --no-print-directory DESIGN_JSON=$(READY_DESIGN) MACRO_MODELS="$(READY_MACRO_MODELS)" \
+	  LATENCY_DIR=$(READY_CHECKS_DIR)/latency check-latency
+
+ready-check-clock-gates: $(READY_SRC)/applied
+	$(MAKE) --no-print-directory DESIGN_JSON=$(READY_DESIGN) MACRO_MODELS="$(READY_MACRO_MODELS)" \
+	  CLOCK_GATES_DIR=$(READY_CHECKS_DIR)/clock_gates check-clock-gates
