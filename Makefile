@@ -185,11 +185,11 @@ check:
 	signoff run signoff/pec.toml --only lock,design,bench --out build/signoff_check
 
 # The sign-off command, then the project's own checks of what it does not measure, for each release on its own
-# database. make signoff takes the releases that are offered, 1.6 (the ECO on 1.1) and 1.7 (the ECO on the 1.5 peak
-# grade), and builds the databases that they start from. The targets of the superseded releases 1.0 to 1.5
-# (signoff-base, signoff-eco and signoff-GRADE) stay, so that their release commits' runs can be repeated. Every
-# step runs, and a target fails if any of its steps failed. The views are built first, because sign-off holds the
-# committed ones to them.
+# database. make signoff takes release 1.6, the offered one, in each grade (eco/ready/ready.mk), and builds the
+# databases of 1.1 and of the speed grades that its ECOs start from. The targets of the releases 1.0 to 1.5, which
+# 1.6 supersedes (signoff-base, signoff-eco and signoff-GRADE), stay, so that their release commits' runs can be
+# repeated. Every step runs, and a target fails if any of its steps failed. The views are built first, because
+# sign-off holds the committed ones to them.
 OWN_CHECKS := check-latency check-reset-x check-clock-gates check-postroute check-vt-mix check-floorplan-final trunk_report check-views \
   check-models
 
@@ -200,7 +200,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
-	for release in signoff-ready signoff-peak_ready; do $(MAKE) --no-print-directory $$release || status=1; done; \
+	for release in $(addprefix signoff-,$(READY_VARIANTS)); do $(MAKE) --no-print-directory $$release || status=1; done; \
 	exit $$status
 
 signoff-base: $(STAGE_DIR)/gds.done views

@@ -252,8 +252,8 @@ port falls is handled as any other beat. The reset ports are asynchronous. At
 the one clk_dfe edge whose setup or hold window a port's fall meets, TREADY
 is changing, and the DFE and pec may resolve that edge differently. A beat
 may then be taken by pec and offered again by the DFE, or counted as sent by
-the DFE and not taken. For a DFE-only reset the stream side is itself in
-reset from that edge. For a core reset a sample beat at that edge is lost, and
+the DFE and not taken. In a DFE-only reset a beat that pec takes there is
+handled as any other beat. For a core reset a sample beat at that edge is lost, and
 a configuration beat there leaves its table entry with either its old or its
 new word, with LANE_ENABLE at 3'b111 after the reset. The tables must be
 written after power-up, with tx_on low, before the first burst. In

@@ -91,7 +91,7 @@ Ports
      - out
      - 1
      - clk_dfe
-     - Ready, driven by a register.
+     - Ready. A register ANDed with both reset ports (see Resets).
    * - tx_on
      - in
      - 1
@@ -431,13 +431,14 @@ Other cases
      - Not accepted, because TREADY is low while either reset port is low and
        until both functional resets have been released.
    * - Beat accepted at the last clk_dfe edge before a reset port falls
-     - Handled as any other beat.
+     - Handled as any other beat. In a core reset a sample beat is then lost
+       with every sample in the pipeline.
    * - Beat offered at the clk_dfe edge whose setup or hold window a reset
        port's fall meets
      - TREADY is changing at that edge, and the DFE and pec may resolve it
        differently. The beat may be taken by pec and offered again by the
-       DFE, or counted as sent by the DFE and not taken. For a DFE-only
-       reset the stream side is itself in reset from that edge.
+       DFE, or counted as sent by the DFE and not taken. In a DFE-only
+       reset a beat that pec takes there is handled as any other beat.
    * - Configuration beat at that edge for a core reset
      - The order is free. The table entry holds either its old or its new
        word. LANE_ENABLE is 3'b111 after the reset in either case.

@@ -1,9 +1,9 @@
 include = "signoff/pec_peak.limits.toml"
 design = "build/ready/src/design_peak.json"
 
-# Release 1.7: the ECO of release 1.6 on the routed 1.5 database, the peak grade at 1474.56 MHz (eco/ready/README.rst).
-# The design description is release 1.6's copy with the grade's clocks, so the bench runs at 678.1 ps. The
-# functional constraints are the grade's, with the bound on the paths from the reset ports to TREADY.
+# Release 1.6 in the peak grade: the TREADY gate as an ECO on the routed 1.5 database, at 1474.56 MHz
+# (eco/ready/README.rst). The design description is the 1.6 copy with the grade's clocks, so the bench runs at
+# 678.1 ps. The functional constraints are the grade's, with the bound on the paths from the reset ports to TREADY.
 
 related_clocks = [["clk_core", "clk_dfe"]]
 
@@ -42,7 +42,7 @@ workload = "test=workload"
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.7 is an ECO on the routed 1.5 database, which keeps its pins, outline, clock tree and placement"
+reason = "release 1.6 in the peak grade is an ECO on the routed 1.5 database, which keeps its pins, outline, clock tree and placement"
 
 # ECO SIZE
 # Set before the ECO's layout was judged: one gate added, no start cell removed or moved, and at most twice the

@@ -1,8 +1,8 @@
 include = "signoff/pec.limits.toml"
 design = "build/ready/src/design.json"
 
-# Release 1.6: the ECO on the 1.1 routed database that holds TREADY low while either reset port is low
-# (eco/ready/README.rst). The design, bench and synthesized netlist are the copy that make ready-src and
+# Release 1.6 in the base grade: the ECO on the 1.1 routed database that holds TREADY low while either reset port
+# is low (eco/ready/README.rst). The design, bench and synthesized netlist are the copy that make ready-src and
 # make ready-synth build.
 
 related_clocks = [["clk_core", "clk_dfe"]]
@@ -42,7 +42,7 @@ workload = "test=workload"
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.6 is an ECO on the routed 1.1 database, which keeps its pins, outline, clock tree and placement"
+reason = "release 1.6 in the base grade is an ECO on the routed 1.1 database, which keeps its pins, outline, clock tree and placement"
 
 # ECO SIZE
 # Set before the ECO's layout was judged: one gate added, no start cell removed or moved, and at most twice the

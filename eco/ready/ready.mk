@@ -30,45 +30,44 @@ $(READY_SRC)/applied: $(READY_DIR)/src.sha256
 	chmod 755 $$new; \
 	old=$(READY_SRC).old.$$$$; if [ -d $(READY_SRC) ]; then mv $(READY_SRC) $$old; fi; mv $$new $(READY_SRC); rm -rf $$old
 
-# THE PEAK GRADE'S DESCRIPTION
-# The peak grade's description of the 1.1 copy (scripts/grade.mk), naming the files of this copy.
-$(READY_SRC)/design_peak.json: $(call grade_design,peak) $(READY_SRC)/applied
+# THE GRADES' DESCRIPTIONS
+# Each speed grade's description of the 1.1 copy (scripts/grade.mk), naming the files of this copy.
+$(READY_SRC)/design_%.json: $(ECO_SRC)/design_%.json $(READY_SRC)/applied
 	sed 's#"$(ECO_SRC)/#"$(READY_SRC)/#' $< > $@.$$$$ && mv $@.$$$$ $@
 
-# CONSTRAINTS
-# Each database's functional constraints with the bound on the paths from the reset ports to TREADY
-# (constraints/pec_ready_func.sdc) after them, for the flow, the views and the records.
-ready.func_sdc := constraints/pec_func.sdc
-peak_ready.func_sdc := $(call grade_sdc_dir,peak)/pec_func.sdc
+# DATABASES
+# The ECO runs on the routed database of 1.1 (variant ready) and of every speed grade (GRADE_ready). Each takes
+# its start's flow configuration, functional constraints and synthesis settings, and the copy's description
+# with its start's clocks. The synthesized netlist is sign-off's reference for the ECO's netlist.
+READY_VARIANTS := ready $(addsuffix _ready,$(GRADES))
 
-# LAYOUT ECO
-# $(call ready_eco,NAME,START) sets up the ECO on the routed database of the variant START: the gate placed with
-# every start cell locked, the four nets routed again and the gaps filled (eco/ready/eco_ready.tcl), then the
-# flow's final report and GDS steps. Each stage is a database of its own under the flow variant NAME.
 ready.start := eco1
 ready.start_done := $(ECO_STAGE_DIR)/final.done
 ready.start_reports := base
 ready.config := flow/config.mk
 ready.design := $(READY_DESIGN)
+ready.func_sdc := constraints/pec_func.sdc
+ready.sram_scale := 1.0
 ready.synth_make = $(MAKE) --no-print-directory DESIGN_JSON=$(READY_DESIGN) \
   MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/ready/synth synth
-ready.limits := signoff/pec.limits.toml
 
-peak_ready.start := peak
-peak_ready.start_done := $(call grade_dir,peak)/stages/gds.done
-peak_ready.start_reports := peak
-peak_ready.config := peak/config.mk
-peak_ready.design := $(READY_SRC)/design_peak.json
-peak_ready.synth_make = $(call grade_make,peak) DESIGN_JSON=$(READY_SRC)/design_peak.json \
-  MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/peak_ready/synth synth
-peak_ready.limits := signoff/pec_peak.limits.toml
+define ready_grade
+$(1)_ready.start := $($(1).name)
+$(1)_ready.start_done := $(1)-gds
+$(1)_ready.start_reports := $($(1).name)
+$(1)_ready.config := $($(1).config)
+$(1)_ready.design := $(READY_SRC)/design_$(1).json
+$(1)_ready.func_sdc := $(call grade_sdc_dir,$(1))/pec_func.sdc
+$(1)_ready.sram_scale := $($(1).sram_scale)
+$(1)_ready.synth_make = $$(call grade_make,$(1)) DESIGN_JSON=$(READY_SRC)/design_$(1).json \
+  MACRO_MODELS="$(addprefix $(READY_SRC)/,$(wildcard rtl/models/*.sv))" SYNTH_DIR=build/$(1)_ready/synth synth
+endef
 
-ready.sram_scale := 1.0
-peak_ready.sram_scale := $(peak.sram_scale)
+$(foreach grade,$(GRADES),$(eval $(call ready_grade,$(grade))))
 
 READY_THREADS ?= 8
 
-# The checks of the copy, shared by both databases, and those of each database.
+# The checks of the copy, shared by every database, and those of each database.
 READY_SOURCE_CHECKS := ready-check-powerup ready-check-powerup-before ready-check-reset-x ready-check-reset-x-before \
   ready-check-extra-bench ready-check-extra-bench-before ready-bench-before ready-check-latency ready-check-clock-gates
 READY_LAYOUT_CHECKS := check-scan-shift check-ir check-routed check-vt-mix check-floorplan-final check-abstract \
@@ -204,7 +203,6 @@ $(1)-records: build/$(1)/constraints/pec_func.sdc build/$(1)/constraints/pec_shi
 	  RECORDS_SDC_DIR=build/$(1)/constraints RECORDS_NAME=pec_$(1) RECORDS_MARK_PREFIX=u_stream_rx.ready_gate records
 endef
 
-$(eval $(call ready_eco,ready))
-$(eval $(call ready_eco,peak_ready))
+$(foreach variant,$(READY_VARIANTS),$(eval $(call ready_eco,$(variant))))
 
 include eco/ready/tests.mk
