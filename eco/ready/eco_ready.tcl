@@ -88,22 +88,11 @@ set gate [odb::dbInst_create $block [$db findMaster AND3x1_ASAP7_75t_R] u_stream
 global_connect
 
 # PLACE
-# The gate starts at the mean of the pins on its four nets, and is legalized there.
-set sum_x 0
-set sum_y 0
-set count 0
-foreach net [list $ready_net $core_reset_net $dfe_reset_net $tready_net] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] == $gate } {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
-    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
-    incr count
-  }
-}
-$gate setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+# The gate starts on the core reset port's input buffer, and is legalized beside it. The core port's bound into
+# its synchronizer has the design's thinnest margin, so that buffer gets the shortest wire, and the long wires go
+# to the dfe port's buffer and to the gate's output, whose paths end on clk_dfe with far more margin.
+set box [[[$core_reset_net getFirstOutput] getInst] getBBox]
+$gate setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 $gate setPlacementStatus PLACED
 
 detailed_placement
