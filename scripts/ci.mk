@@ -58,18 +58,14 @@ ci-eco-function: eco-src
 	$(MAKE) --no-print-directory check-narrow-proof
 
 # RELEASE 1.6 FUNCTION
-# The copy with the TREADY gate gets the same function checks as 1.1, each grade's description of it its bench at
-# the grade's period, and the project's own tests of the gate must pass on the copy and fail with the 1.1 RTL.
-ci-ready-function: ready-src $(foreach grade,fast upper top peak,build/ready/src/design_$(grade).json)
+# The copy with the TREADY gate gets the same function checks as 1.1, every grade's configuration of it is read,
+# and the project's own tests of the gate must pass on the copy and fail with the 1.1 RTL. The copy's bench at
+# each grade's period runs in that grade's sign-off (make signoff), not here.
+ci-ready-function: ready-src
 	for variant in $(READY_VARIANTS); do signoff validate signoff/pec_$$variant.toml; done
 	signoff run signoff/pec_ready.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ready_ci 2>&1 | tee $(CI_DIR)/ready_function.log
 	@$(call signoff_verdict,$(CI_DIR)/ready_function.log)
-	for grade in $(GRADES); do \
-	  signoff run signoff/pec_$${grade}_ready.toml -j $(CI_THREADS) --only lock,design,bench \
-	    --out build/signoff_$${grade}_ready_ci 2>&1 | tee $(CI_DIR)/$${grade}_ready_function.log; \
-	  $(call signoff_verdict,$(CI_DIR)/$${grade}_ready_function.log); \
-	done
 	$(MAKE) --no-print-directory $(READY_SOURCE_CHECKS)
 
 # MUTANT SURVIVORS

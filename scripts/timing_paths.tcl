@@ -97,6 +97,7 @@ if { $mode eq "func" && $side eq "max" } {
     "edge word outputs" {edge_code[*] edge_suppress[*]} -to
     "tx_on input" {tx_on} -from
     "reset ports" {rst_core_n rst_dfe_n} -from
+    "TREADY output" {s_axis_tready} -to
   } {
     set paths [find_timing_paths -path_delay max $direction [get_ports $ports] -group_path_count 1]
     if { [llength $paths] == 0 } {
