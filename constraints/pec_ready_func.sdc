@@ -6,5 +6,11 @@
 # are. This replaces rst_core_n's bound of one core period, which is meant for its synchronizer. The port's fall
 # is asynchronous to clk_dfe, so the bound keeps the input and output delays inside it in place of the DFE's
 # setup budget. Hold is not checked, as for every path from the reset ports.
-set_max_delay [get_property [get_clocks clk_dfe] period] -ignore_clock_latency \
-  -from [get_ports {rst_core_n rst_dfe_n}] -to [get_clocks clk_dfe]
+# The period is counted as the functional constraints count their own reset bounds: from the domain's mean clock
+# arrival, where the ports' delays start, if they define reset_bound (the speed grades), and from the clock's
+# source otherwise (1.0).
+set ready_bound [get_property [get_clocks clk_dfe] period]
+if {[info commands reset_bound] ne ""} {
+    set ready_bound [reset_bound clk_dfe $ready_bound]
+}
+set_max_delay $ready_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_dfe_n}] -to [get_clocks clk_dfe]

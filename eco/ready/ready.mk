@@ -44,6 +44,7 @@ READY_VARIANTS := ready $(addsuffix _ready,$(GRADES))
 ready.start := eco1
 ready.start_done := $(ECO_STAGE_DIR)/final.done
 ready.start_reports := base
+ready.start_synth := build/synth
 ready.config := flow/config.mk
 ready.design := $(READY_DESIGN)
 ready.func_sdc := constraints/pec_func.sdc
@@ -55,6 +56,7 @@ define ready_grade
 $(1)_ready.start := $($(1).name)
 $(1)_ready.start_done := $(1)-gds
 $(1)_ready.start_reports := $($(1).name)
+$(1)_ready.start_synth := $(call grade_dir,$(1))/synth
 $(1)_ready.config := $($(1).config)
 $(1)_ready.design := $(READY_SRC)/design_$(1).json
 $(1)_ready.func_sdc := $(call grade_sdc_dir,$(1))/pec_func.sdc
@@ -70,8 +72,8 @@ READY_THREADS ?= 8
 # The checks of the copy, shared by every database, and those of each database.
 READY_SOURCE_CHECKS := ready-check-powerup ready-check-powerup-before ready-check-reset-x ready-check-reset-x-before \
   ready-check-extra-bench ready-check-extra-bench-before ready-bench-before ready-check-latency ready-check-clock-gates
-READY_LAYOUT_CHECKS := check-scan-shift check-ir check-routed check-vt-mix check-floorplan-final check-abstract \
-  check-views check-models equivalence
+READY_LAYOUT_CHECKS := check-scan-shift check-ir check-routed check-vt-mix check-floorplan-final trunk-report \
+  check-abstract check-views check-models equivalence
 
 ready_results = build/flow/results/asap7/$(TOP)/$(1)
 ready_stages = build/$(1)/stages
@@ -179,12 +181,23 @@ $(1)-check-models:
 	$(MAKE) --no-print-directory VIEWS_SOURCE=$(call ready_results,$(1)) VIEWS_DIR=$(call ready_views,$(1)) \
 	  VIEWS_GENERATOR='make $(1)-views' VIEWS_SDC_DIR=build/$(1)/constraints check-models
 
-# The routed netlist against the copy's RTL, with the copy's synthesis stages as hints.
+# The routed netlist against the copy's RTL. The netlist is the start's with the gate, so the start's synthesis
+# stages are the hints. With the copy's own synthesis stages, whose cells are named apart, the proof had not
+# ended after 3 minutes, when it was stopped.
 $(1)-equivalence: $($(1).design)
 	$(MAKE) --no-print-directory DESIGN_JSON=$($(1).design) MACRO_MODELS="$(READY_MACRO_MODELS)" \
 	  SYNTH_DIR=build/$(1)/synth FINAL_NETLIST=$(call ready_results,$(1))/6_final.v \
-	  FINAL_EQUIVALENCE_DIR=build/$(1)/equivalence_final FINAL_EQUIVALENCE_HINTS=build/$(1)/synth/stages \
+	  FINAL_EQUIVALENCE_DIR=build/$(1)/equivalence_final FINAL_EQUIVALENCE_HINTS=$($(1).start_synth)/stages \
 	  equivalence-final
+
+# The clock trunk report on the sign-off run's parasitics of this database. The ECO keeps the start's tree,
+# which sign-off's frozen check holds.
+$(1)-trunk-report: build/$(1)/constraints/pec_func.sdc
+	mkdir -p $(call ready_checks,$(1))
+	python3 scripts/trunk_report.py --def $(call ready_results,$(1))/6_final.def \
+	  --parasitics $(call ready_signoff,$(1))/parasitics --signoff $(call ready_signoff,$(1)) \
+	  --sdc build/$(1)/constraints/pec_func.sdc --work $(call ready_checks,$(1))/trunk \
+	  --out build/$(1)/trunk_report.txt
 
 # SIGN-OFF
 # The release alone: its layout, its sign-off and its own checks.
