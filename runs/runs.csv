@@ -45,3 +45,8 @@ peak-replay,0928520,3,setup ECO at 15 ps replayed on 1.4's routed database at 67
 peak-A-trial,d1ef6d3,3,global routing (678.1 ps; propagated clocks; global-route parasitics),43536,7743,+11.9 (every stage; placed at ideal clocks +7.1),,,0,,peak.rst
 peak-A,8fab0c6,3,GDS (signed off; setup ECO at 15 ps changed nothing),45620,7135,+19.8,0,+8.6,0,0,peak.rst
 probe-A,ad48741,3,GDS (probe at 651.0 ps; not signed off; setup ECO at 15 ps; stage table and paths with the probe's constraints),46151,,+14.9 (tx_on; every stage +19.3 or more),0,+9.1,0,0,peak.rst
+ready-1.6-base,03cb369,3,GDS (ECO on 1.1: TREADY gate; signed off),46665,7155,+4.9,0,+9.7,0,0,ready.rst
+ready-1.6-fast,03cb369,3,GDS (ECO on 1.2: TREADY gate; signed off),45601,7045,+13.7,0,+9.8,0,0,ready.rst
+ready-1.6-upper,03cb369,3,GDS (ECO on 1.3: TREADY gate; signed off),45516,7096,+18.1,0,+6.0,0,0,ready.rst
+ready-1.6-top,03cb369,3,GDS (ECO on 1.4: TREADY gate; signed off),45240,7055,+20.8,0,+9.1,0,0,ready.rst
+ready-1.6-peak,03cb369,3,GDS (ECO on 1.5: TREADY gate; signed off),45621,7135,+19.8,0,+8.6,0,0,ready.rst
