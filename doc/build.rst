@@ -112,12 +112,30 @@ Make targets
    * - ``make global-route``
      - the layout through the global routes only, for a trial's reading
    * - ``make signoff``
-     - ``signoff-base``, ``signoff-eco``, ``signoff-fast``,
-       ``signoff-upper``, ``signoff-top`` and ``signoff-peak`` in turn
-       (``SIGNOFF_ARGS=--record`` or ``--release``)
+     - the offered release 1.6 in its five grades, ``signoff-ready``,
+       ``signoff-fast_ready``, ``signoff-upper_ready``,
+       ``signoff-top_ready`` and ``signoff-peak_ready`` in turn, each with
+       the start database that it needs (``SIGNOFF_ARGS=--record`` or
+       ``--release``)
    * - ``make signoff-base signoff-eco signoff-fast signoff-upper
        signoff-top signoff-peak``
-     - one release each: its database, views, sign-off and own checks
+     - one superseded release each (1.0 to 1.5): its database, views,
+       sign-off and own checks
+   * - ``make ready-src``
+     - the 1.6 copy of the sources under ``build/ready/src``: the 1.1 copy
+       with ``eco/ready/*.patch``
+   * - ``make ready``, ``make fast_ready`` (``upper_``, ``top_``,
+       ``peak_ready``)
+     - the 1.6 ECO on the routed 1.1 database or a grade's, to GDS
+       (``eco/ready/README.rst``)
+   * - ``make NAME-views NAME-views-commit NAME-checks NAME-records``
+     - for NAME = ``ready`` or ``GRADE_ready``: views, timing models copied
+       into ``eco/ready/views/NAME``, own checks, and pictures and paths in
+       ``runs/NAME``
+   * - ``make ready-check-powerup ready-check-reset-x ready-check-extra-bench
+       ready-bench``
+     - the 1.6 copy's own tests, each with a ``-before`` twin that must fail
+       with the 1.1 RTL
    * - ``make views check-views``
      - hand-off views (LEF, netlist, SPEF, Liberty per mode and corner, SDC,
        GDS, pin order)

@@ -1008,3 +1008,60 @@ Four copies of the peak grade draw 279.3 mW at SS, 337.4 mW at TT and
 four times the unrounded figures of one copy (69.81, 84.35 and 105.13 mW).
 The IR drop of 1.74% is the block's share, as in 1.0, and the SoC's drop
 down to the M9 straps adds to it for each copy.
+
+
+Release 1.6
+===========
+
+Release 1.6 holds s_axis_tready low while either reset port is low (see
+Resets above). It is an ECO of one gate on the 1.1 database and on each
+speed grade's, so the SoC places the 1.6 database of the grade it runs.
+Pins, pin order, outline and abstract are those of 1.0, and the clock trees,
+placement and budgets are those of each start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Grade
+     - Timing models
+     - s_axis_tready clock-to-output, SS, latest / earliest (ps)
+     - s_axis_tready clock-to-output, FF, latest / earliest (ps)
+   * - base
+     - ``eco/ready/views/ready``
+     - 563.8 / 461.5
+     - 300.3 / 252.0
+   * - fast
+     - ``eco/ready/views/fast_ready``
+     - 523.8 / 427.4
+     - 278.6 / 242.8
+   * - upper
+     - ``eco/ready/views/upper_ready``
+     - 526.7 / 443.1
+     - 286.7 / 241.3
+   * - top
+     - ``eco/ready/views/top_ready``
+     - 480.8 / 388.4
+     - 251.8 / 209.6
+   * - peak
+     - ``eco/ready/views/peak_ready``
+     - 559.0 / 487.7
+     - 303.0 / 257.2
+
+The clock-to-output figures are the model side of each database's model
+check (``make NAME-check-models``, records of commit 03cb369), under the same
+conditions as for 1.0. The arc now passes the gate, which adds about 60 ps at
+SS in the base grade against 1.0's 502.0 ps. The models also carry
+combinational arcs from rst_core_n and rst_dfe_n to s_axis_tready. The model
+check compares the clocked port arcs only, so these two are not compared with
+the flat database.
+
+The paths from either reset port through the gate to s_axis_tready and to the
+stream register are bounded by one clk_dfe period, with the ports' input and
+output delays inside it (``constraints/pec_ready_func.sdc``). In the grades
+the period counts from clk_dfe's mean arrival, as their reset bounds do. At
+SS the port path keeps +170.0, +337.5, +300.7, +238.2 and +224.5 ps in the
+base, fast, upper, top and peak grades. The SoC's timing of the reset ports
+does not change: they stay asynchronous, and the DFE must not count on the
+handshake at the one clk_dfe edge that a port's fall meets within its setup
+or hold window.

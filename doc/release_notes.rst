@@ -748,3 +748,114 @@ Rebuilding the releases
 ``make signoff`` now runs ``make signoff-peak`` (1.5) after the five earlier
 releases. ``make peak-gds`` alone builds the grade's database from the
 patched copy of the sources, and ``make peak-views`` its views.
+
+
+======================
+pec release notes, 1.6
+======================
+
+Release 1.6 holds s_axis_tready low while either reset port is low. In 1.0
+to 1.5 TREADY is a clk_dfe register that nothing defines until a reset
+request has passed its synchronizer, so after power-up it could be high at
+the first clk_dfe edges with both resets asserted, and a beat offered then
+was taken and lost. In 1.6 the port is that register ANDed with both reset
+ports, and the stream register takes its beat on the gated TREADY, as the
+DFE does (*pec interface*, sections Resets and Requests that meet). Ports,
+pins, outline, abstract, latency, throughput and configuration are those of
+1.1.
+
+The change is an ECO on the routed databases of 1.1 and of the four speed
+grades (``eco/ready/README.rst``, ``runs/ready.rst``), so 1.6 exists in the
+base, fast, upper, top and peak grades. It supersedes releases 1.0 to 1.5,
+whose databases stay the ECO's starts and still rebuild bit for bit.
+
+What changed
+============
+
+- ``eco/ready/`` holds the patches, applied to a copy after the 1.1 ones
+  (``make ready-src``): the gate in the RTL, the design bench's TREADY
+  check, the extra bench's test-mode run, the four-state reset check from
+  the first clk_dfe edge, and a power-up test from all-ones and random
+  start states. Each of these must fail with the 1.1 RTL
+  (``eco/ready/tests.mk``, ``-before`` targets).
+- ``eco/ready/eco_ready.tcl`` adds one ``AND3x1`` beside the core reset
+  port's input buffer and reroutes four nets (``make ready``, ``make
+  GRADE_ready``). ``constraints/pec_ready_func.sdc`` bounds the reset
+  ports' paths into the clk_dfe side by one clk_dfe period.
+- ``signoff/pec_ready.toml`` and ``signoff/pec_GRADE_ready.toml`` sign off
+  each database with its start frozen, and ``eco/ready/views/NAME`` holds
+  its timing models, which carry new combinational arcs from both reset
+  ports to s_axis_tready.
+- ``make signoff`` signs off the five 1.6 databases and builds their
+  starts. ``make ci`` gains the copy's function checks and tests.
+
+Figures
+=======
+
+From the sign-off runs of the five configurations recorded at commit 03cb369,
+each SIGNOFF PASS with 30 checks, and ``make NAME-checks`` on each database,
+all passing. The README's table of targets gives every figure of the five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Grade
+     - 6_final.def
+     - Setup, SS
+     - Hold
+     - TREADY port, SS
+     - Power, TT
+   * - base
+     - 191db7b16e48
+     - +4.9 ps (1.1: +7.6)
+     - +9.7 ps
+     - +170.0 ps
+     - 69.8 mW
+   * - fast
+     - 1715bff2f9b6
+     - +13.7 ps
+     - +9.8 ps
+     - +337.5 ps
+     - 72.8 mW
+   * - upper
+     - c5860f759e67
+     - +18.1 ps
+     - +6.0 ps (1.3: +9.7)
+     - +300.7 ps
+     - 76.8 mW
+   * - top
+     - a17e32916e0e
+     - +20.8 ps
+     - +9.1 ps
+     - +238.2 ps
+     - 80.3 mW
+   * - peak
+     - a13ec3e81c0d
+     - +19.8 ps
+     - +8.6 ps
+     - +224.5 ps
+     - 84.3 mW
+
+The pictures of each database, with the gate marked, are
+``runs/NAME/pec_NAME_routed.png`` and ``runs/NAME/pec_NAME_marked.png``.
+
+What is open
+============
+
+- At the one clk_dfe edge whose setup or hold window a reset port's fall
+  meets, pec and the DFE can see the handshake differently. No test drives
+  that edge.
+- The base grade's worst setup path, rst_core_n into its synchronizer, lost
+  2.7 ps to the gate's load on the port's input buffer.
+- The base grade keeps 1.1's clock tree, whose output region insertion is
+  +1.1 ps against 1.0 (1.1's open item). ``make signoff`` does not compare
+  it for 1.6.
+- The power-up test with rst_core_n alone low passes from two-state starts
+  only; the specification does not say whether power-up needs both resets.
+- Everything else open in 1.1 and the grades stays open.
+
+Release run
+===========
+
+RELEASE_RUN_TEXT

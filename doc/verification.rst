@@ -16,12 +16,55 @@ table of targets gives the results of both.
 Every release passes sign-off. Release 1.1 fails one own check, the trunk
 comparison with 1.0, so by the project's own definition it is not fully
 signed off, although every target of the specification is met (see *pec
-release notes*, section What is open of release 1.1).
+release notes*, section What is open of release 1.1). Release 1.6, which
+supersedes 1.0 to 1.5, passes sign-off and every own check in all five
+grades.
 
 The figures below are from the sign-off run recorded for each database
 (1.0 at commit 491841d, 1.1 at c307a34, 1.2 at 42c7f23, 1.3 at 528911b, 1.4
-at 0c0c2d3) and the project's own checks on the same database, unless another
-run is named.
+at 0c0c2d3, 1.5 at 8fab0c6, the five 1.6 databases at 03cb369) and the
+project's own checks on the same database, unless another run is named.
+
+
+TREADY in reset
+===============
+
+Release 1.6 adds tests of the rule that TREADY is low while either reset
+port is low. Each runs on the 1.6 copy and, with the 1.1 RTL, must fail on
+TREADY (``eco/ready/tests.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Test
+     - What it checks
+     - With the 1.1 RTL
+   * - ``make ready-check-powerup``
+     - A configuration beat (LANE_ENABLE = 3'b001) held from power-up with
+       both ports, the core port alone or the dfe port alone low for 12
+       core cycles, from all-ones and eight random start states: TREADY low
+       at every clk_dfe edge with a port low, the beat taken at the first
+       edge after, and after a core reset only lane 0 pulsing in a burst
+     - 16 of 27 runs fail (all-ones and seeds 2, 5, 6 and 8 in each
+       arrangement, seed 7 with the dfe port alone)
+   * - ``make ready-check-reset-x``
+     - four-state reset check, TREADY low from the first clk_dfe edge of
+       each reset
+     - TREADY unknown, and 1 in the reset in traffic, after edges 1 and 2
+   * - design bench (sign-off ``bench``, ``make ready-bench``)
+     - TREADY low at every sampling instant with a port low
+     - the three reset runs fail
+   * - extra bench, test-mode run (``make ready-check-extra-bench``)
+     - TREADY low right after each port falls in test mode
+     - fails when the core port falls
+
+The power-up runs use the simulator's two-state start states. Sign-off's ``gatesim`` runs
+the design bench on the netlists from three random starts and from all
+ones. No test makes a port fall within a clk_dfe edge's setup or hold
+window, where the handshake is left to either side. With rst_core_n alone
+low from power-up, a four-state run leaves lane 0 silent, because the
+clk_dfe side that no reset touched stays unknown; the two-state runs pass.
 
 
 Proofs
@@ -74,6 +117,10 @@ proof against the RTL covers every output and every SRAM input.
      - the patched RTL (439 points in 71 s)
      - ``make top-equivalence``, in ``make top-checks``
      - database of 0c0c2d3
+   * - 1.6 routed, each grade
+     - the 1.6 copy's RTL, with the start's synthesis stages as hints
+     - ``make NAME-equivalence``, in ``make NAME-checks``
+     - ``runs/ready.rst``
    * - 1.2, 1.3 and 1.4 placed
      - the patched RTL
      - ``make fast-ci``, ``make upper-ci``, ``make top-ci``, in every CI run
@@ -192,6 +239,12 @@ Margins
 The worst setup slack of 1.0 (+8.4 ps) and of 1.1 (+7.6 ps) is the reset
 port's maximum delay into its synchronizer. The worst hold is +9.7 ps in
 both. Through the 1.1 patch the setup slack is +20.7 ps at SS.
+
+In 1.6 the base grade's worst setup is the same path at +4.9 ps, 2.7 ps less
+than in 1.1, because the core reset port's input buffer also drives the
+TREADY gate beside it. The other grades keep their starts' worst setup. In
+1.6's upper grade the worst hold is +6.0 ps, the shift mode's path from
+rst_core_n through the gate to the stream register (``runs/ready.rst``).
 
 In the fast grade the reset bound counts from the mean clock arrival, as its
 port budget does. The worst setup is +13.7 ps in lane 2's amplitude stage and

@@ -14,12 +14,13 @@ The abstract, the six timing models and the pin order are also committed under
 ``views/``, so that an integrator can take them without running the flow. The
 constraints are those of ``constraints/``.
 
-Releases 1.1 to 1.5 keep the 1.0 abstract and pin order, and sign-off holds
+Releases 1.1 to 1.6 keep the 1.0 abstract and pin order, and sign-off holds
 the LEF and pin table built from their databases equal to the files in
 ``views/``. Only their timing models differ. They are committed under
 ``eco/views/`` (``make eco-views``), ``fast/views/`` (``make fast-views``),
 ``upper/views/`` (``make upper-views``), ``top/views/`` (``make
-top-views``) and ``peak/views/`` (``make peak-views``). The fast grade's
+top-views``), ``peak/views/`` (``make peak-views``) and, for 1.6,
+``eco/ready/views/NAME/`` (``make NAME-views``). The fast grade's
 views carry its own
 constraints under the 1.0 file names (``pec_func.sdc`` is a copy of
 ``constraints/pec_fast_func.sdc``), so its Liberty models are timed at
@@ -56,6 +57,17 @@ copied the six models into ``peak/views/`` from run A's database
 six models agreed with the ones just built (``rebuilt``, 8 of 8). The model
 check of ``make peak-checks`` on the same database found the models within
 0.46 ps of the flat block.
+
+Release 1.6's views are made in the same way from each of its five databases
+into ``build/NAME/views/`` (``make ready-views``, ``make GRADE_ready-views``).
+Each ``pec_func.sdc`` is its start's functional constraints with
+``constraints/pec_ready_func.sdc`` after them. ``make NAME-views-commit``
+copies the six models into ``eco/ready/views/NAME/``. In the sign-off runs of
+03cb369 the two 1.0 files and the six models of every database agreed with
+the ones just built (``rebuilt``, 8 of 8), and the model checks found the
+models within 0.49, 0.53, 0.50, 0.63 and 0.46 ps of the flat blocks (base,
+fast, upper, top, peak). The models carry combinational arcs from both reset
+ports to s_axis_tready, which the model check does not compare.
 
 
 Views
