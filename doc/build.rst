@@ -255,35 +255,45 @@ Two makes that both need the 1.1 patched copy can run side by side. ``make
 check-parallel-src`` shows that two invocations and a ``make -j 2`` give the
 serial make's copy (``runs/parallel_src.txt``).
 
+For release 1.6 it runs the same function checks on the 1.6 copy, reads
+every grade's 1.6 configuration, and runs the copy's TREADY tests, each with
+its twin that must fail with the 1.1 RTL (``ci-ready-function``). The copy's
+latency and gate checks run in ``make signoff`` only.
+
 The grades' steps run side by side (``grades-ci``), and each grade's own
 steps stay in order. With the four grades, each flow, synthesis, sign-off and
 equivalence run has 3 threads, so that together they take 12 of the 15
 cores. A whole ``make ci`` in a fresh clone with an empty HOME at commit
-b0f60f4 took 1,029 s (17 min 9 s) on a 15-core machine, and 17 min 15 s with
-the installs of ``.ci/run``, within the 20 minutes that CI allows:
+704f54a took 777 s on a 15-core machine, and 13 min 0 s with the installs of
+``.ci/run``, within the 20 minutes that CI allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Part of ``make ci``
-     - Time at b0f60f4
+     - Time at 704f54a
    * - 1.0 function checks
-     - 76 s
+     - 56 s
    * - 1.1 function checks
-     - 184 s
+     - 149 s
+   * - 1.6 function checks and TREADY tests
+     - 72 s
    * - survivors
-     - 31 s
+     - 18 s
    * - parallel-make check
-     - 16 s
+     - 7 s
    * - 1.0 placement, placed checks, faults, equivalence, early sign-off,
        floorplan
-     - 301 s
+     - 178 s
    * - four speed grades, side by side
-     - 421 s
+     - 297 s
    * - whole run
-     - 1,029 s
+     - 777 s
 
+At 7a333c7, with the 1.6 copy's latency and gate checks in CI, the 1.6 step
+took 374 s and the whole run 1,093 s (18 min 16 s with the installs). At
+b0f60f4, before 1.6, the whole run took 1,029 s.
 With three grades on 4 threads each the whole run took 831 s at 1604d7c
 (grades 321 s), and before the top grade, with two grades on 6 flow threads
 each, 781 s at 35c93ad. Nothing was moved from ``make ci`` to ``make

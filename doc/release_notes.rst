@@ -858,4 +858,5 @@ What is open
 Release run
 ===========
 
-RELEASE_RUN_TEXT
+The release run of candidate commit 704f54a had not ended when these notes
+were written, so no commit is named v1.6 yet.

@@ -27,15 +27,16 @@ The picture shows the routed 1.6 database of the base grade (191db7b16e48, `make
 
 Every figure in this README comes from the sign-off run recorded with `--record` for each 1.6 database at
 commit 03cb369 and the project's own checks on it (`make NAME-checks`), with the run record
-[runs/ready.rst](runs/ready.rst). RELEASE_RUN_SENTENCE
+[runs/ready.rst](runs/ready.rst). The release run of 1.6, `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone of commit 704f54a, had not ended at this commit, so no commit is named v1.6 yet.
 
 | Release | Release commit | Routed database (6_final.def sha256) | Sign-off | Open |
 |---|---|---|---|---|
-| 1.6, base grade, ECO on 1.1 | v1.6, RELEASE_COMMIT | 191db7b16e48 (`make ready`) | [SIGNOFF PASS](runs/ready/signoff_excerpt.txt), every own check passes | signed off; keeps 1.1's clock tree, whose output region insertion is +1.1 ps against 1.0 |
-| 1.6, fast grade, ECO on 1.2 | v1.6, RELEASE_COMMIT | 1715bff2f9b6 (`make fast_ready`) | [SIGNOFF PASS](runs/fast_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, upper grade, ECO on 1.3 | v1.6, RELEASE_COMMIT | c5860f759e67 (`make upper_ready`) | [SIGNOFF PASS](runs/upper_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, top grade, ECO on 1.4 | v1.6, RELEASE_COMMIT | a17e32916e0e (`make top_ready`) | [SIGNOFF PASS](runs/top_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, peak grade, ECO on 1.5 | v1.6, RELEASE_COMMIT | a13ec3e81c0d (`make peak_ready`) | [SIGNOFF PASS](runs/peak_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, base grade, ECO on 1.1 | not yet named (candidate 704f54a) | 191db7b16e48 (`make ready`) | [SIGNOFF PASS](runs/ready/signoff_excerpt.txt), every own check passes | signed off; keeps 1.1's clock tree, whose output region insertion is +1.1 ps against 1.0 |
+| 1.6, fast grade, ECO on 1.2 | not yet named (candidate 704f54a) | 1715bff2f9b6 (`make fast_ready`) | [SIGNOFF PASS](runs/fast_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, upper grade, ECO on 1.3 | not yet named (candidate 704f54a) | c5860f759e67 (`make upper_ready`) | [SIGNOFF PASS](runs/upper_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, top grade, ECO on 1.4 | not yet named (candidate 704f54a) | a17e32916e0e (`make top_ready`) | [SIGNOFF PASS](runs/top_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, peak grade, ECO on 1.5 | not yet named (candidate 704f54a) | a13ec3e81c0d (`make peak_ready`) | [SIGNOFF PASS](runs/peak_ready/signoff_excerpt.txt), every own check passes | signed off |
 | 1.0 | v1.0, 3a06047 | 9a59d71a9cfe (`make`) | SIGNOFF PASS at its release | superseded by 1.6 |
 | 1.1, ECO on 1.0 | v1.1, 5db64f5 | 8d4973617370 (`make eco`) | SIGNOFF PASS at its release, own trunk comparison fails (`signoff/pending`) | superseded by 1.6 |
 | 1.2, fast grade | v1.2, 3fa21ed | 365d7d76a25e (`make fast-gds`) | SIGNOFF PASS at its release | superseded by 1.6 |
@@ -137,11 +138,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's function checks, synthesis and the flow through placement with the placed-database
-checks, equivalence and `signoff run --early` for 1.0 and the four speed grades, and the function checks
-of 1.1. A whole run took 1,029 s (17 min 9 s; 17 min 15 s with `.ci/run`'s installs) on 15 cores at commit
-b0f60f4, in a fresh clone with an empty HOME, with the four grades side by side on 3 threads each.
+checks, equivalence and `signoff run --early` for 1.0 and the four speed grades, the function checks of
+1.1, and the function checks and TREADY tests of 1.6. A whole run took 777 s (13 min 0 s with `.ci/run`'s
+installs) on 15 cores at commit 704f54a, in a fresh clone with an empty HOME, with the four grades side by
+side on 3 threads each.
 
-Every release is rebuilt from a clean checkout to GDS, with every sign-off and own check, by:
+Release 1.6 is rebuilt from a clean checkout to GDS in its five grades, with the databases it starts from,
+every sign-off and every own check, by:
 
     make signoff
 
