@@ -306,12 +306,14 @@ Release run
 A release is the commit that the release run built. The release run is
 ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty build
 folder and the locked limits beside it, with the flow on eight threads and
-sign-off on twelve. It rebuilds every release, compares each database with
-the recorded one and runs every sign-off and own check. Since 1.1 the 1.1
-trunk comparison, an own check listed in ``signoff/pending``, has failed in
-every release run, which therefore ended with exit status 2. The run of v1.5
-took 136 min 9 s on 15 cores (v1.4: 112 min 43 s), and *pec release notes*
-gives the run of each release in its section Release run.
+sign-off on twelve. From 1.6 on it rebuilds the five 1.6 databases and the
+1.1 and grade databases that they start from, compares each with the recorded
+one, and runs every sign-off and own check of 1.6. The runs of 1.1 to 1.5
+also signed off every earlier release, and ended with exit status 2 because
+the 1.1 trunk comparison, an own check listed in ``signoff/pending``, failed
+in each. The run of v1.5 took 136 min 9 s on 15 cores (v1.4: 112 min 43 s),
+and *pec release notes* gives the run of each release in its section Release
+run.
 
 Repository
 ==========
