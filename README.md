@@ -87,8 +87,8 @@ Open in release 1.6 (details in the [verification notes](doc/verification.rst) a
   configuration repeats 1.4's (a scan for duplicated code lists the pair).
 - The 1.2 constraint file reads the loaded corners from the text of a message, which a changed message
   would break.
-- The 1.6 ECO script repeats the start-locking steps of the 1.1 ECO script, and a loop of its extra bench
-  target that of the 1.1 one (a scan for duplicated code lists both). The 1.1 files stay as they are, so
+- The 1.6 ECO script repeats the start-locking steps of the 1.1 ECO script, and the 1.6 design bench
+  target repeats the shape of the extra bench's run loop (a scan for duplicated code lists both). The 1.1 files stay as they are, so
   that released inputs do not change.
 
 ## Targets and results
