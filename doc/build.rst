@@ -311,9 +311,9 @@ sign-off on twelve. From 1.6 on it rebuilds the five 1.6 databases and the
 one, and runs every sign-off and own check of 1.6. The runs of 1.1 to 1.5
 also signed off every earlier release, and ended with exit status 2 because
 the 1.1 trunk comparison, an own check listed in ``signoff/pending``, failed
-in each. The run of v1.5 took 136 min 9 s on 15 cores (v1.4: 112 min 43 s),
-and *pec release notes* gives the run of each release in its section Release
-run.
+in each. The run of v1.6 took 107 min 36 s on 15 cores and ended with exit
+status 0 (v1.5: 136 min 9 s, v1.4: 112 min 43 s), and *pec release notes*
+gives the run of each release in its section Release run.
 
 Repository
 ==========

@@ -858,5 +858,13 @@ What is open
 Release run
 ===========
 
-The release run of candidate commit 704f54a had not ended when these notes
-were written, so no commit is named v1.6 yet.
+Release v1.6 is commit 704f54a. ``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone of it, with an empty build folder and the lock beside it, took
+107 min 36 s on 15 cores (flow on eight threads, sign-off on twelve). It
+rebuilt the 1.1 and grade databases that the ECOs start from and the five 1.6
+databases, all identical to the recorded ones (191db7b16e48, 1715bff2f9b6,
+c5860f759e67, a17e32916e0e, a13ec3e81c0d). The five sign-offs gave SIGNOFF
+PASS with 31 checks and every own check passed, so the run ended with exit
+status 0 (``runs/release16_excerpt.txt``). The figures above come from the
+sign-off runs with ``--record`` at 03cb369, and the release run gave the same
+databases.

@@ -27,16 +27,18 @@ The picture shows the routed 1.6 database of the base grade (191db7b16e48, `make
 
 Every figure in this README comes from the sign-off run recorded with `--record` for each 1.6 database at
 commit 03cb369 and the project's own checks on it (`make NAME-checks`), with the run record
-[runs/ready.rst](runs/ready.rst). The release run of 1.6, `make signoff SIGNOFF_ARGS=--release` in a fresh
-clone of commit 704f54a, had not ended at this commit, so no commit is named v1.6 yet.
+[runs/ready.rst](runs/ready.rst). Release 1.6 is v1.6, commit 704f54a, the commit that its release run built:
+`make signoff SIGNOFF_ARGS=--release` in a fresh clone rebuilt the start databases and the five 1.6
+databases bit for bit and gave SIGNOFF PASS and every own check passing for all five, exit status 0, in
+107 min 36 s on 15 cores ([excerpt](runs/release16_excerpt.txt)). Later commits change documents only.
 
 | Release | Release commit | Routed database (6_final.def sha256) | Sign-off | Open |
 |---|---|---|---|---|
-| 1.6, base grade, ECO on 1.1 | not yet named (candidate 704f54a) | 191db7b16e48 (`make ready`) | [SIGNOFF PASS](runs/ready/signoff_excerpt.txt), every own check passes | signed off; keeps 1.1's clock tree, whose output region insertion is +1.1 ps against 1.0 |
-| 1.6, fast grade, ECO on 1.2 | not yet named (candidate 704f54a) | 1715bff2f9b6 (`make fast_ready`) | [SIGNOFF PASS](runs/fast_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, upper grade, ECO on 1.3 | not yet named (candidate 704f54a) | c5860f759e67 (`make upper_ready`) | [SIGNOFF PASS](runs/upper_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, top grade, ECO on 1.4 | not yet named (candidate 704f54a) | a17e32916e0e (`make top_ready`) | [SIGNOFF PASS](runs/top_ready/signoff_excerpt.txt), every own check passes | signed off |
-| 1.6, peak grade, ECO on 1.5 | not yet named (candidate 704f54a) | a13ec3e81c0d (`make peak_ready`) | [SIGNOFF PASS](runs/peak_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, base grade, ECO on 1.1 | v1.6, 704f54a | 191db7b16e48 (`make ready`) | [SIGNOFF PASS](runs/ready/signoff_excerpt.txt), every own check passes | signed off; keeps 1.1's clock tree, whose output region insertion is +1.1 ps against 1.0 |
+| 1.6, fast grade, ECO on 1.2 | v1.6, 704f54a | 1715bff2f9b6 (`make fast_ready`) | [SIGNOFF PASS](runs/fast_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, upper grade, ECO on 1.3 | v1.6, 704f54a | c5860f759e67 (`make upper_ready`) | [SIGNOFF PASS](runs/upper_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, top grade, ECO on 1.4 | v1.6, 704f54a | a17e32916e0e (`make top_ready`) | [SIGNOFF PASS](runs/top_ready/signoff_excerpt.txt), every own check passes | signed off |
+| 1.6, peak grade, ECO on 1.5 | v1.6, 704f54a | a13ec3e81c0d (`make peak_ready`) | [SIGNOFF PASS](runs/peak_ready/signoff_excerpt.txt), every own check passes | signed off |
 | 1.0 | v1.0, 3a06047 | 9a59d71a9cfe (`make`) | SIGNOFF PASS at its release | superseded by 1.6 |
 | 1.1, ECO on 1.0 | v1.1, 5db64f5 | 8d4973617370 (`make eco`) | SIGNOFF PASS at its release, own trunk comparison fails (`signoff/pending`) | superseded by 1.6 |
 | 1.2, fast grade | v1.2, 3fa21ed | 365d7d76a25e (`make fast-gds`) | SIGNOFF PASS at its release | superseded by 1.6 |
